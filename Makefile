@@ -1,12 +1,13 @@
 BUILD := build
 KIT := $(BUILD)/ihp
-RUN := $(BUILD)/flow
+RUN := $(BUILD)/hosta_sst
 SKY := $(BUILD)/sky130
 DEPTH ?=
 
 OPENROAD := openroad -no_init -exit
 YOSYS := yosys -q
 FLOW_ENV := KIT_DIR=$(KIT) RUN_DIR=$(RUN) QT_QPA_PLATFORM=offscreen
+TREE_ENV := $(FLOW_ENV) CORNERS="slow fast"
 
 RTL := $(sort $(wildcard rtl/*.sv))
 IHP_WRAPPERS := $(sort $(wildcard rtl/ihp/*.sv))
@@ -15,8 +16,8 @@ FUNC_SDC := constraints/hosta_sst.func.sdc
 SHIFT_SDC := constraints/hosta_sst.shift.sdc
 COMMON := flow/setup.tcl $(KIT)/kit.stamp
 
-.PHONY: all kit synth synth-sky130 floorplan place ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
-all: place synth-sky130
+.PHONY: all kit synth synth-sky130 floorplan place cts groute route views signoff ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+all: views synth-sky130
 
 # STAMPS
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -84,39 +85,84 @@ $(RUN)/3_pdn.odb: $(RUN)/3_pdn.inputs
 floorplan: $(RUN)/3_pdn.odb
 
 # PLACEMENT
-GLOBAL_INPUTS = flow/place.tcl flow/scan_chains.tcl $(FUNC_SDC) $(COMMON) $(RUN)/3_pdn.odb
+GLOBAL_INPUTS = flow/place.tcl flow/scan_free.tcl flow/scan_chains.tcl $(FUNC_SDC) $(COMMON) $(RUN)/3_pdn.odb
 $(RUN)/4_1_global.inputs: $(GLOBAL_INPUTS) FORCE
 	$(call stamp,$(GLOBAL_INPUTS))
 $(RUN)/4_1_global.odb: $(RUN)/4_1_global.inputs
 	$(FLOW_ENV) STEP=global $(OPENROAD) flow/place.tcl > $(RUN)/4_1_global.log 2>&1 \
 	  || { tail -20 $(RUN)/4_1_global.log; exit 1; }
 
-REPAIR_INPUTS = flow/place.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_1_global.odb
+REPAIR_INPUTS = flow/place.tcl flow/fences.tcl flow/scan_free.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_1_global.odb
 $(RUN)/4_2_repair.inputs: $(REPAIR_INPUTS) FORCE
 	$(call stamp,$(REPAIR_INPUTS))
 $(RUN)/4_2_repair.odb: $(RUN)/4_2_repair.inputs
 	$(FLOW_ENV) STEP=repair $(OPENROAD) flow/place.tcl > $(RUN)/4_2_repair.log 2>&1 \
 	  || { tail -20 $(RUN)/4_2_repair.log; exit 1; }
 
-DETAIL_INPUTS = flow/place.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_2_repair.odb
+DETAIL_INPUTS = flow/place.tcl flow/fences.tcl flow/scan_free.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_2_repair.odb
 $(RUN)/4_place.inputs: $(DETAIL_INPUTS) FORCE
 	$(call stamp,$(DETAIL_INPUTS))
 $(RUN)/4_place.odb: $(RUN)/4_place.inputs
 	$(FLOW_ENV) STEP=detail $(OPENROAD) flow/place.tcl > $(RUN)/4_place.log 2>&1 \
 	  || { tail -20 $(RUN)/4_place.log; exit 1; }
 
-GROUTE_INPUTS = flow/global_route.tcl flow/report_timing.tcl flow/congestion_map.py $(FUNC_SDC) $(COMMON) $(RUN)/4_place.odb
-$(RUN)/5_1_groute.inputs: $(GROUTE_INPUTS) FORCE
-	$(call stamp,$(GROUTE_INPUTS))
-$(RUN)/5_1_groute.odb: $(RUN)/5_1_groute.inputs
-	$(FLOW_ENV) $(OPENROAD) flow/global_route.tcl > $(RUN)/5_1_groute.log 2>&1 \
-	  || { tail -20 $(RUN)/5_1_groute.log; exit 1; }
+# CLOCK TREE
+TREE_INPUTS = flow/cts.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_place.odb
+$(RUN)/5_1_tree.inputs: $(TREE_INPUTS) FORCE
+	$(call stamp,$(TREE_INPUTS))
+$(RUN)/5_1_tree.odb: $(RUN)/5_1_tree.inputs
+	$(TREE_ENV) $(OPENROAD) flow/cts.tcl > $(RUN)/5_1_tree.log 2>&1 || { tail -20 $(RUN)/5_1_tree.log; exit 1; }
 
-place: $(RUN)/5_1_groute.odb
+BRANCH_INPUTS = flow/cts_macros.tcl flow/fences.tcl $(COMMON) $(RUN)/5_1_tree.odb
+$(RUN)/5_2_branch.inputs: $(BRANCH_INPUTS) FORCE
+	$(call stamp,$(BRANCH_INPUTS))
+$(RUN)/5_2_branch.odb: $(RUN)/5_2_branch.inputs
+	$(TREE_ENV) $(OPENROAD) flow/cts_macros.tcl > $(RUN)/5_2_branch.log 2>&1 || { tail -20 $(RUN)/5_2_branch.log; exit 1; }
+
+CTS_INPUTS = flow/cts_repair.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/5_2_branch.odb
+$(RUN)/5_cts.inputs: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(RUN)/5_cts.odb: $(RUN)/5_cts.inputs
+	$(TREE_ENV) $(OPENROAD) flow/cts_repair.tcl > $(RUN)/5_cts.log 2>&1 || { tail -20 $(RUN)/5_cts.log; exit 1; }
+	@grep -E '^(CTS|TIMING)' $(RUN)/5_cts.log
+
+cts: $(RUN)/5_cts.odb
+
+# ROUTING
+GROUTE_INPUTS = flow/global_route.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl flow/congestion_map.py $(FUNC_SDC) $(COMMON) $(RUN)/5_cts.odb
+$(RUN)/6_groute.inputs: $(GROUTE_INPUTS) FORCE
+	$(call stamp,$(GROUTE_INPUTS))
+$(RUN)/6_groute.odb: $(RUN)/6_groute.inputs
+	$(TREE_ENV) $(OPENROAD) flow/global_route.tcl > $(RUN)/6_groute.log 2>&1 || { tail -20 $(RUN)/6_groute.log; exit 1; }
+	@grep -E '^(TIMING|UTILIZATION|DENSITY|congestion map)' $(RUN)/6_groute.log
+
+groute: $(RUN)/6_groute.odb
+
+ROUTE_INPUTS = flow/route.tcl $(COMMON) $(RUN)/6_groute.odb
+$(RUN)/7_route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(RUN)/7_route.odb: $(RUN)/7_route.inputs
+	$(TREE_ENV) $(OPENROAD) flow/route.tcl > $(RUN)/7_route.log 2>&1 || { tail -20 $(RUN)/7_route.log; exit 1; }
+	@grep -E '^ROUTE' $(RUN)/7_route.log
+
+route: $(RUN)/7_route.odb
+
+# HAND-OFF VIEWS
+FINAL_INPUTS = flow/final.tcl flow/stream_gds.py $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) $(RUN)/7_route.odb
+$(RUN)/final.inputs: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+$(RUN)/final/hosta_sst.gds: $(RUN)/final.inputs
+	$(TREE_ENV) $(OPENROAD) flow/final.tcl > $(RUN)/8_final.log 2>&1 || { tail -20 $(RUN)/8_final.log; exit 1; }
+	@grep -E '^STREAM' $(RUN)/8_final.log
+
+$(RUN)/final/hosta_sst_%.lib: $(RUN)/final/hosta_sst.gds flow/timing_model.tcl
+	$(FLOW_ENV) MODEL_CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(RUN)/8_model_$*.log 2>&1 \
+	  || { tail -20 $(RUN)/8_model_$*.log; exit 1; }
+
+views: $(RUN)/final/hosta_sst.gds $(RUN)/final/hosta_sst_slow.lib $(RUN)/final/hosta_sst_typ.lib $(RUN)/final/hosta_sst_fast.lib
+
+place: $(RUN)/4_place.odb
 	@grep -E '^TIMING' $(RUN)/4_place.log
-	@grep -E '^(TIMING|UTILIZATION|DENSITY|congestion map)' $(RUN)/5_1_groute.log
-	@sed -n '/Final congestion report/,/^Total/p' $(RUN)/5_1_groute.log
-	@cat $(RUN)/timing.rpt
 
 # CHECKS
 # The CI flow stops after global placement. It fails on an unconstrained
@@ -138,6 +184,12 @@ check-floorplan-bad: $(RUN)/4_1_global.odb
 	@echo "bad pin side caught: $$(grep '^FAIL pins' $(RUN)/check_bad.log | head -1)"
 
 ci-flow: check-floorplan check-floorplan-bad
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on both
+# configurations and the project's own scripts on the final layout.
+signoff: views synth-sky130
+	bash scripts/signoff.sh
 
 # The landing checks: cases, bench, coverage and mutants, the flow through
 # global placement with its checks, and signoff's early run.

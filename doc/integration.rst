@@ -42,7 +42,9 @@ Clocks and resets
 Power
 -----
 
-The block's power pins are its TopMetal1 straps. TopMetal2 is left free for the chip grid, which must cross every TopMetal1 strap. The static IR drop inside the block must stay within 2% per rail, so the chip grid carries its own share of the drop on top of that.
+The block's power pins are its TopMetal1 straps, 2.2 um wide, in VDD and VSS pairs every 75.6 um across the core. TopMetal2 is left free for the chip grid. The static IR drop inside the block must stay within 2% per rail, and the chip grid carries its own share of the drop on top of that.
+
+The block's drop is analysed with feed points where we assume the chip grid lands. The assumed grid has TopMetal2 straps running east to west, one VDD and one VSS strap in every 150 um, with VDD at 50 um and VSS at 125 um above the die's south edge. Each crossing of a chip strap with a block strap of the same net is one feed point. ``scripts/power_sources.tcl`` writes the points into ``signoff/hosta_sst.power.toml`` from the routed database. A chip grid with a wider pitch than this gives the block a larger drop than the sign-off figure, so the chip team must keep the pitch at 150 um or below, or rerun the analysis with its own points.
 
 Wrapper mapping
 ---------------

@@ -1,8 +1,12 @@
 source flow/setup.tcl
-read_db $run_dir/4_place.odb
-read_sdc constraints/hosta_sst.func.sdc
+read_db $run_dir/5_cts.odb
 source $kit_dir/rc.tcl
+source flow/fences.tcl
 set block [ord::get_db_block]
+set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set ::clock_tree_built 1
+read_sdc constraints/hosta_sst.func.sdc
+source flow/scan_free.tcl
 
 # GLOBAL ROUTE
 # Metal2 carries the pin access of every cell, so it keeps the largest
@@ -13,7 +17,35 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $run_dir/congestion.rpt -verbose
-write_db $run_dir/5_1_groute.odb
+estimate_parasitics -global_routing
+set timing_report $run_dir/groute_timing_before.rpt
+set timing_stage "global route before repair"
+source flow/report_timing.tcl
+
+# REPAIR ON ROUTE PARASITICS
+# Each repair is followed by legalization and an incremental route of the
+# nets that moved.
+repair_design -slew_margin 20 -cap_margin 20
+adopt_new_cells seam
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $run_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -max_passes 5000
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+adopt_new_cells seam
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $run_dir/congestion_timing.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+adopt_new_cells seam
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $run_dir/6_groute.odb
 
 # TIMING
 estimate_parasitics -global_routing

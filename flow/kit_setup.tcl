@@ -49,7 +49,7 @@ if {$kit eq "ihp"} {
       copy_into $out/lib/$role [list $sram/lib/${macro}_$corner.lib]
     }
   }
-  copy_into $out [list $cells/sg13g2.lyt $cells/sg13g2.lyp $cells/sg13g2.map]
+  copy_into $out [list $cells/sg13g2.lyt $cells/sg13g2.lyp $cells/sg13g2.map $cells/rcx_patterns.rules]
 
   # TRACKS
   # The platform's Metal1 to Metal5 tracks miss the cell grid. The pitches

@@ -3,101 +3,13 @@ set step $::env(STEP)
 set previous [dict get {global 3_pdn repair 4_1_global detail 4_2_repair} $step]
 read_db $run_dir/$previous.odb
 read_sdc constraints/hosta_sst.func.sdc
+source flow/scan_free.tcl
 source $kit_dir/rc.tcl
 
 # REPAIR CELLS
 set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
-# NEW CELLS IN FENCES
-# Cells added by repair join no group, so the legalizer would move every one
-# of them out of the fence it was placed in. Each is adopted by the region
-# under it, or by the nearest region when that is nearer than any row open to
-# the central cells (a buffer that repair put over a macro, for one).
-proc adopt_new_cells {} {
-  set block [ord::get_db_block]
-  set fences {}
-  foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    lappend fences [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-
-  # Row stretches outside every fence: y, x from, x to
-  set open {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set stretches [list [list [$box xMin] [$box xMax]]]
-    foreach {name fence} $fences {
-      lassign $fence llx lly urx ury
-      if {[$box yMin] < $lly || [$box yMin] >= $ury} {
-        continue
-      }
-      set remaining {}
-      foreach stretch $stretches {
-        lassign $stretch from to
-        if {$from < $llx} {
-          lappend remaining [list $from [expr {min($to, $llx)}]]
-        }
-        if {$to > $urx} {
-          lappend remaining [list [expr {max($from, $urx)}] $to]
-        }
-      }
-      set stretches $remaining
-    }
-    foreach stretch $stretches {
-      lappend open [list [$box yMin] {*}$stretch]
-    }
-  }
-
-  set margin [ord::microns_to_dbu 10.0]
-  set blocked {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-  }
-
-  set adopted 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set over_macro 0
-    foreach box $blocked {
-      lassign $box llx lly urx ury
-      if {$x >= $llx && $x < $urx && $y >= $lly && $y < $ury} {
-        set over_macro 1
-        break
-      }
-    }
-    set open_distance 0
-    if {$over_macro} {
-      set open_distance inf
-      foreach stretch $open {
-        lassign $stretch row_y from to
-        set distance [expr {max(0, $from - $x, $x - $to) + abs($y - $row_y)}]
-        set open_distance [expr {min($open_distance, $distance)}]
-      }
-    }
-    set nearest ""
-    set fence_distance inf
-    foreach {name fence} $fences {
-      lassign $fence llx lly urx ury
-      set distance [expr {max(0, $llx - $x, $x - $urx + 1) + max(0, $lly - $y, $y - $ury + 1)}]
-      if {$distance < $fence_distance} {
-        set nearest $name
-        set fence_distance $distance
-      }
-    }
-    if {$nearest ne "" && ($fence_distance == 0 || $fence_distance < $open_distance)} {
-      [$block findGroup $nearest] addInst $inst
-      incr adopted
-    }
-  }
-  puts "PLACE adopted $adopted new cells into regions"
-}
+source flow/fences.tcl
 
 # GLOBAL PLACEMENT
 # Tie cells on macro pins, some 400 along the pin edges of each seam channel,

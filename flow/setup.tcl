@@ -7,6 +7,19 @@ read_lef $kit_dir/lef/sg13g2_stdcell.lef
 foreach lef [lsort [glob $kit_dir/lef/RM_IHPSG13_*.lef]] {
   read_lef $lef
 }
-foreach lib [lsort [glob $kit_dir/lib/slow/*.lib]] {
-  read_liberty $lib
+
+# CORNERS
+# Placement repairs setup at the slow corner alone. From the clock tree on,
+# the fast corner is loaded too, so that hold is repaired where it binds.
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "slow fast"} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [lsort [glob $kit_dir/lib/$corner/*.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [lsort [glob $kit_dir/lib/slow/*.lib]] {
+    read_liberty $lib
+  }
 }

@@ -38,7 +38,7 @@ step bench signoff_step build/ci/bench.log signoff/hosta_sst.toml --only lock,de
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
-step early signoff_step build/ci/early.log signoff/hosta_sst.toml --early build/flow/4_1_global.odb
+step early signoff_step build/ci/early.log signoff/hosta_sst.toml --early build/hosta_sst/4_1_global.odb
 
 if [ $failed -ne 0 ]; then
   echo "failed: ${failures[*]}"

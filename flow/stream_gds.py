@@ -1,0 +1,49 @@
+import sys
+
+import pya
+
+def_path, gds_path, kit_dir, top = sys.argv[1:5]
+
+technology = pya.Technology()
+technology.load(f"{kit_dir}/sg13g2.lyt")
+options = technology.load_layout_options
+options.lefdef_config.map_file = f"{kit_dir}/sg13g2.map"
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.lef_files = [
+    f"{kit_dir}/lef/sg13g2_tech.lef",
+    f"{kit_dir}/lef/sg13g2_stdcell.lef",
+    f"{kit_dir}/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
+    f"{kit_dir}/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
+]
+
+layout = pya.Layout()
+layout.read(def_path, options)
+top_index = layout.cell(top).cell_index()
+
+# CELL LAYOUTS
+# The DEF reader makes an abstract of every cell from its LEF. Those are
+# emptied and the kit's GDS fills them, while the vias that the reader made
+# are kept.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in ("sg13g2_stdcell.gds", "RM_IHPSG13_1P_512x64_c2_bm_bist.gds", "RM_IHPSG13_2P_512x32_c2_bm_bist.gds"):
+    layout.read(f"{kit_dir}/gds/{gds}")
+
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(top).copy_tree(layout.cell(top))
+
+errors = 0
+for cell in result.each_cell():
+    if cell.is_empty():
+        print(f"STREAM ERROR cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != top and cell.parent_cells() == 0:
+        print(f"STREAM ERROR orphan cell {cell.name}")
+        errors += 1
+if errors:
+    sys.exit(1)
+
+result.write(gds_path)
+print(f"STREAM wrote {gds_path}, {sum(1 for _ in result.each_cell())} cells")
