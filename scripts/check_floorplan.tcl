@@ -4,6 +4,14 @@ read_sdc constraints/hosta_sst.func.sdc
 set block [ord::get_db_block]
 set failures 0
 
+# A database after the clock tree is checked with CHECK_STAGE=final. Its
+# netlist has grown by repair and fill, so utilization is taken from the
+# floorplan database of the same run, and local density is only reported.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placement"}]
+if {$stage ni {placement final}} {
+  error "CHECK_STAGE is placement or final, not $stage"
+}
+
 proc verdict {ok name detail} {
   if {$ok} {
     puts "PASS $name: $detail"
@@ -74,7 +82,78 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-verdict [expr {abs($utilization - $target) <= 0.05}] utilization [format "%.1f%% of the core less macros, target %.0f%% within 5 points" [expr {100 * $utilization}] [expr {100 * $target}]]
+if {$stage eq "placement"} {
+  verdict [expr {abs($utilization - $target) <= 0.05}] utilization [format "%.1f%% of the core less macros, target %.0f%% within 5 points" [expr {100 * $utilization}] [expr {100 * $target}]]
+}
+
+# OUTLINE AT THE FLOORPLAN
+if {$stage eq "final"} {
+  set core_width [setting flow/floorplan.tcl core_width]
+  set core_height [setting flow/floorplan.tcl core_height]
+  set die_width [expr {$core_width + [setting flow/floorplan.tcl margin_west] + [setting flow/floorplan.tcl margin_east]}]
+  set die_height [expr {round($die_width / $aspect / 0.005) * 0.005}]
+  verdict [expr {abs([microns [$core dx]] - $core_width) < 0.001 && abs([microns [$core dy]] - $core_height) < 0.001}] outline \
+    [format "core %.2f x %.2f um, %.4f mm2, set %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]] [expr {$core_area / 1e6}] $core_width $core_height]
+  verdict [expr {abs([microns [$die dx]] - $die_width) < 0.001 && abs([microns [$die dy]] - $die_height) < 0.001}] outline \
+    [format "die %.2f x %.2f um, %.4f mm2, set %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] \
+    [expr {[microns [$die dx]] * [microns [$die dy]] / 1e6}] $die_width $die_height]
+
+  set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$run_dir/3_pdn.odb"}]
+  if {![file readable $floorplan_file]} {
+    verdict 0 utilization "floorplan database $floorplan_file can't be read"
+  } else {
+    set floorplan_db [odb::dbDatabase_create]
+    odb::read_db $floorplan_db $floorplan_file
+    set floorplan [[$floorplan_db getChip] getBlock]
+    set entry_area 0.0
+    set entry_macro_area 0.0
+    set entry_flops {}
+    foreach inst [$floorplan getInsts] {
+      set master [$inst getMaster]
+      set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+      if {[$master isBlock]} {
+        set entry_macro_area [expr {$entry_macro_area + $area}]
+      } else {
+        set entry_area [expr {$entry_area + $area}]
+      }
+      if {[string match sg13g2_sdf* [$master getName]]} {
+        lappend entry_flops [$inst getName]
+      }
+    }
+    set final_flops {}
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend final_flops [$inst getName]
+      }
+    }
+    set same_flops [expr {[lsort $entry_flops] eq [lsort $final_flops]}]
+    verdict $same_flops floorplan "[llength $entry_flops] scan flops in $floorplan_file, [llength $final_flops] here,\
+      [expr {$same_flops ? "the same" : "not the same"}] instances"
+    set same_outline 1
+    foreach method {getDieArea getCoreArea} {
+      foreach edge {xMin yMin xMax yMax} {
+        if {[[$floorplan $method] $edge] != [[$block $method] $edge]} {
+          set same_outline 0
+        }
+      }
+    }
+    verdict $same_outline outline "die and core the same as in the floorplan database"
+    set entry_utilization [expr {$entry_area / ($core_area - $entry_macro_area)}]
+    verdict [expr {abs($entry_utilization - $target) <= 0.05}] utilization [format \
+      "%.1f%% at the floorplan, %.0f um2 of cells entering placement over the core less macros, target %.0f%% within 5 points" \
+      [expr {100 * $entry_utilization}] $entry_area [expr {100 * $target}]]
+  }
+
+  set spacer_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      set spacer_area [expr {$spacer_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  puts [format "NOTE utilization: %.1f%% in this database, %.0f um2 of cells without fill and decap" \
+    [expr {100 * ($cell_area - $spacer_area) / ($core_area - $macro_area)}] [expr {$cell_area - $spacer_area}]]
+}
 
 # MACROS
 verdict [expr {[llength $macros] == 8}] macros "[llength $macros] macros"
@@ -264,7 +343,7 @@ proc area_density {block box} {
   lassign $box llx lly urx ury
   set placed 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -297,7 +376,11 @@ lappend areas "south-west channel" [list [lindex $low_outer 0] [expr {[lindex $l
 lappend areas "north-west channel" [list [lindex $high_outer 0] [expr {[lindex $north_west 3] + $halo_dbu}] [lindex $high_outer 2] [expr {[lindex $high_outer 1] - $halo_dbu}]]
 foreach {name box} $areas {
   set density [area_density $block $box]
-  verdict [expr {$density <= 0.65}] density [format "%s %.1f%%" $name [expr {100 * $density}]]
+  if {$stage eq "placement"} {
+    verdict [expr {$density <= 0.65}] density [format "%s %.1f%%" $name [expr {100 * $density}]]
+  } else {
+    puts [format "NOTE density: %s %.1f%% without fill and decap, held at placement only" $name [expr {100 * $density}]]
+  }
 }
 
 # SUPPLIES
@@ -354,8 +437,25 @@ proc driver_of {net} {
   return ""
 }
 
+# After placement, repair may put buffers and delay cells into a chain or the
+# scan_en tree. In the final stage they are stepped through.
+proc behind_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$::stage ne "final" || $driver eq ""} {
+      break
+    }
+    set cell [sta::find_liberty_cell [[[$driver getInst] getMaster] getName]]
+    if {$cell eq "NULL" || $cell eq "" || ![$cell is_buffer]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 proc clock_port {iterm} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
@@ -385,7 +485,7 @@ set misses 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     incr scan_flops
-    set shift [[$inst findITerm SCE] getNet]
+    set shift [behind_buffers [[$inst findITerm SCE] getNet]]
     if {$shift eq "NULL" || $shift ne $enable_net} {
       incr misses
     }
@@ -412,7 +512,7 @@ for {set index 0} {$index < 9} {incr index} {
     set input scan_cfg_in
     set clock clk_cfg
   }
-  set net [[$block findBTerm $output] getNet]
+  set net [behind_buffers [[$block findBTerm $output] getNet]]
   set input_net [[$block findBTerm $input] getNet]
   set length 0
   set ok 1
@@ -440,7 +540,7 @@ for {set index 0} {$index < 9} {incr index} {
       set reason "loops"
       break
     }
-    set net [[$inst findITerm SCD] getNet]
+    set net [behind_buffers [[$inst findITerm SCD] getNet]]
   }
   if {$net eq "NULL"} {
     set ok 0
@@ -505,4 +605,5 @@ if {$failures == 0} {
   puts "CHECK PASSED"
 } else {
   puts "CHECK FAILED $failures"
+  exit 1
 }
