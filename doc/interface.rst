@@ -142,7 +142,7 @@ Every port is registered at the block edge. The one exception is ``m_axis_blob_t
      - ``clk_cfg``
      - Scan chain output of the register port (low until scan insertion)
 
-In functional operation ``scan_en`` and ``scan_mode`` are held low.
+In functional operation ``scan_en`` and ``scan_mode`` are held low. With ``scan_mode`` high and ``scan_en`` low the block works as in functional operation, except that each reset acts without its synchronizer, so the logic of each domain leaves reset exactly two cycles of its own clock sooner.
 
 Pixel stream
 ------------

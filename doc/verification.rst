@@ -8,7 +8,7 @@ The model checks itself on the image cases: its blobs equal the 8-connected comp
 Runs
 ----
 
-Each run is one ``+test=NAME`` of the bench. All eleven together take about 20 s in Verilator.
+Each run is one ``+test=NAME`` of the bench. The twelve runs together simulate about 213,000 cycles of ``clk_core``, which takes under 2 s of CPU time in Verilator once the bench is built.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +20,9 @@ Each run is one ``+test=NAME`` of the bench. All eleven together take about 20 s
    * - ``backpressure``
      - random gaps on ``s_axis_pix_tvalid`` and ``m_axis_blob_tready`` toggling at random every cycle, with width changes
    * - ``reset_core``
-     - ``rst_core_n`` in mid-band with a commit pending, the sweep, a register access in the first cycle after the release, a label without a record
+     - ``rst_core_n`` in mid-band with a commit pending, the sweep, a register access in the first cycle after the release, a label without a record, and the same release once more with ``scan_mode`` high, after which the first header must be taken exactly two cycles sooner
    * - ``reset_cfg``
-     - ``rst_cfg_n`` during a write, which completes with its own data, and an access in the first cycle after the release
+     - ``rst_cfg_n`` during a write, which completes with its own data, an access in the first cycle after the release, and a request held through the reset with ``scan_mode`` low and then high, which must be acknowledged exactly two ``clk_cfg`` cycles sooner the second time
    * - ``errors``
      - every ``ORDER``, ``HEADER`` and ``RECORD`` case, ``NO_RECORD``, flags read and cleared
    * - ``registers``
@@ -32,11 +32,22 @@ Each run is one ``+test=NAME`` of the bench. All eleven together take about 20 s
    * - ``unions``
      - U and comb shapes with back-to-back unions
    * - ``holdoff``
-     - output held off across the next bottom band and header, with new ranks pending
+     - output held off across the next bottom band and header, with new ranks pending, and an older walk that must send its first blob before 300 of the next 400 bottom beats have been taken
    * - ``random_a``, ``random_b``
      - random scans against the model
+   * - ``pairs``
+     - duplicate removal and the recent-pair filter, lane by lane, with ``UNION_COUNT`` read after every seam (see below)
 
 Every case ends with exact reads of ``UNION_COUNT``, ``BLOB_COUNT``, ``SWATH_COUNT`` and ``ERROR``.
+
+The ``pairs`` run uses a region matrix that blocks older region 0 with newer region 0, and 1 with 1. With it, the lanes below the lane under test can be made to drop out, so that lane is the first one to carry its pair. Its beats are built as follows:
+
+* For every lane against every lower lane of another new pixel, the new labels differ in one bit and the stored labels are equal. Every bit is tried at both levels.
+* The same for every lower lane into another stored pixel, with the stored labels one bit apart.
+* For every two lanes, a beat in which only those two carry one pair. Two lanes of one new pixel, or into one stored pixel, get labels 0x1FF, 0x100 and 0x0FF in turn.
+* Each of the last four pairs written is repeated at every lane, after zero to three newer pairs, with the four pairs written in one beat or over two. The repeated pair has all bits high or each bit low once. Some repeats come after four newer pairs and must be written.
+
+One-bit and duplicate beats sit on every other word, so that no two of them share a stored pixel, and the generator checks that each top beat writes exactly the pairs it was built for.
 
 Figures
 -------
@@ -46,12 +57,16 @@ The workload run gives ``band_px_per_cycle`` 8.000 (band pixels accepted per cyc
 Mutants and coverage
 --------------------
 
-signoff draws 30 mutants over all modules and 20 in control logic. At commit e1d9813 the bench catches 26 of 30 and passes the control bar, and coverage passes. The survivors, each with the reason no run catches it:
+signoff draws 30 mutants over all modules and 20 in control logic. We ran ``signoff run signoff/hosta_sst.toml --only bench,coverage,mutants`` on the twelve runs above. The bench catches 29 of 30 mutants and 17 of the 20 in control logic, and coverage reaches 99.5% of lines and 99.0% of branches. The same draw left 24 of 30 before the ``pairs`` run and the release and walk checks were added:
 
-* ``sst_compare`` duplicate compares of lane pairs (two of the drawn bits). A wrong compare drops a lane only when its pair differs from a lower lane's in exactly that bit and from every other lane of the beat, which the directed one-bit cases reach for other lanes but not these.
-* ``sst_reset_sync`` with ``scan_mode`` stuck low. The bench holds ``scan_mode`` low, so the reset bypass is not exercised. The scan shift simulation is to cover it.
-* ``sst_input`` resolve issue condition on a waiting bottom beat. It only delays a resolve by a cycle.
-* A read enable of one seam macro stuck high, a comparator valid bit without reset and the engine's hop limit (``LOOP``), which no legal stream reaches after the sweep.
+* ``pairs`` catches the two duplicate compare bits of ``sst_compare`` and a stored-label bit of the recent-window compare in ``sst_union_queue``.
+* ``reset_cfg`` catches ``scan_mode`` stuck low in the register port's reset synchronizer.
+* ``holdoff`` catches an inverted bottom-beat term in the resolve issue condition of ``sst_input``, which held the older walk back until the bottom band had ended.
+
+The survivors, each with the reason no run catches it:
+
+* The clock gate of one union queue entry with its clock inverted. The entry then loads on the falling edge, with the same enable and data that it would take at the next rising edge. Its valid bit still changes on the rising edge, so nothing reads the entry in between and no port shows the difference.
+* In control logic: a read enable of one seam macro stuck high, the comparator's first valid flag without its reset, and the engine's hop limit (``LOOP``). The flag is cleared by the clock while the reset is held, and no legal stream reaches the hop limit after the sweep. We have not traced why the extra seam reads never reach a port.
 
 Not verified yet
 ----------------

@@ -22,11 +22,15 @@ OP_CFG_RESET_WRITE = 0x15
 OP_WAIT_OUTPUT = 0x20
 OP_WAIT_CYCLES = 0x21
 OP_HEADER_GATE = 0x22
+OP_OUTPUT_BY = 0x23           # at least this many records taken by now
 OP_OUT_MODE = 0x30
 OP_OUT_HOLD = 0x31
 OP_IN_GAPS = 0x32
 OP_CORE_RESET_ASSERT = 0x40
 OP_CORE_RESET_RELEASE = 0x41
+OP_SCAN_MODE = 0x42
+OP_RELEASE_SAVE = 0x43
+OP_RELEASE_CHECK = 0x44       # bit 0 picks rst_cfg_n, bits [15:8] the cycles fewer than saved
 OP_MEASURE_START = 0x50
 OP_MEASURE_STOP = 0x51
 OP_STALL_START = 0x53
@@ -36,7 +40,7 @@ OP_END = 0x7F
 OUT_READY = 0
 OUT_RANDOM = 1
 
-STIM_LIMIT = 16384            # array depths in the bench
+STIM_LIMIT = 32768            # array depths in the bench
 EXPECT_LIMIT = 4096
 ALL_REGISTERS = [m.ID, m.CONTROL, m.STATUS, m.ERROR, m.MATRIX_LOW, m.MATRIX_HIGH, m.RANK,
                  m.MATRIX_LOW_ACTIVE, m.MATRIX_HIGH_ACTIVE, m.RANK_ACTIVE,
@@ -596,6 +600,21 @@ def case_reset_core():
         case.send(swath)
     case.quiet()
     case.read_all()
+
+    # The same release in functional mode and with scan_mode high, a header
+    # waiting at the port from the release
+    for scan_mode, first_index in ((0, 0x50), (1, 0x58)):
+        case.op(OP_SCAN_MODE, scan_mode)
+        case.core_reset(20)
+        for swath in random_scan(rng, 2, first_index, [6], [20], 0.3):
+            case.send(swath)
+        case.quiet()
+        if scan_mode:
+            case.op(OP_RELEASE_CHECK, 2 << 8)
+        else:
+            case.op(OP_RELEASE_SAVE)
+    case.read_all()
+    case.op(OP_SCAN_MODE, 0)
     case.finish()
     return case
 
@@ -646,6 +665,21 @@ def case_reset_cfg():
     case.send(swaths[3])
     case.quiet()
     case.read_all()
+
+    # A request raised just before the reset and held through it, in functional
+    # mode and with scan_mode high. The two releases lie close together, so the
+    # clocks keep their phase and the crossings take the same time in both.
+    for scan_mode, value in ((0, 0x00246802), (1, 0x00135791)):
+        case.op(OP_SCAN_MODE, scan_mode)
+        case.model.write(m.RANK, value)
+        case.op(OP_CFG_RESET_WRITE, case.cfg_payload(m.RANK, value, 0) | 3 << 96 | 1 << 104)
+        case.op(OP_CFG_SYNC)
+        if scan_mode:
+            case.op(OP_RELEASE_CHECK, 1 | 2 << 8)
+        else:
+            case.op(OP_RELEASE_SAVE)
+        case.read(m.RANK)
+    case.op(OP_SCAN_MODE, 0)
     case.finish()
     return case
 
@@ -1232,6 +1266,292 @@ def case_holdoff():
     case.out_mode(True, 30)
     for swath in random_scan(rng, 2, 0x830, [7], [60], 0.3):
         case.send(swath)
+
+    # The older walk runs while the newer bottom band streams, so the older
+    # swath's first blob is out well before that band ends
+    case.quiet()
+    case.out_mode(False)
+    older = Swath(0x840, 200, first=True)
+    newer = Swath(0x841, 200, last=True)
+    put(older.bottom, 0, 40, 3, 2)
+    put(older.bottom, 1, 900, 12, 2)
+    put(newer.top, 1, 901, 30, 2)
+    put(newer.bottom, 0, 1500, 31, 2)
+    older.ensure_records(rng)
+    newer.ensure_records(rng)
+    case.send(older)
+    before = len(case.model.outputs)
+    rest = case.send(newer, stop_bottom=300)
+    assert len(case.model.outputs) > before
+    case.op(OP_OUTPUT_BY, before + 1)
+    case.beats(m.BOTTOM_BAND, rest, last_on_final=True)
+    case.finish()
+    return case
+
+
+# LANE PAIRS
+# Lane 3i+d+1 pairs new pixel i with stored pixel k = i+d+1, and stored pixel k
+# of the beat at word w lies in column 8w+k-1.
+PAIRS_WIDTH = 256
+PAIRS_MATRIX = ((1 << 64) - 1) & ~(1 << 0) & ~(1 << 9)   # blocks older 0 with newer 0, and 1 with 1
+OPEN_REGION = 2
+PATTERNS = (0x1FF, 0x100, 0x0FF)                         # every bit high, and every bit low once
+
+
+class PairBeat:
+    """A top beat of the pairs case: its pixels by position, and the number of pairs it must write."""
+
+    def __init__(self, new=None, stored=None, writes=0):
+        self.new = dict(new or {})
+        self.stored = dict(stored or {})
+        self.writes = writes
+
+    def pairs(self):
+        found = set()
+        for pixel, (label, _) in self.new.items():
+            for k in range(pixel, pixel + 3):
+                if k in self.stored:
+                    found.add((self.stored[k][0], label))
+        return found
+
+
+def lane_pixels(lane):
+    new = lane // 3
+    return new, new + lane % 3
+
+
+def other_label(rng, avoid):
+    while True:
+        label = rng.randrange(1, 512)
+        if label not in avoid:
+            return label
+
+
+def label_with_bit(rng, bit, value):
+    while True:
+        label = rng.randrange(1, 512) & ~(1 << bit) | value << bit
+        if label and label ^ 1 << bit and label not in PATTERNS and label ^ 1 << bit not in PATTERNS:
+            return label
+
+
+def new_side_beats(rng):
+    """One beat for each lane of new pixel q, each label bit and each level of that bit.
+
+    Every stored pixel holds one label, the matrix blocks the lanes of q below the lane
+    under test, and every lower new pixel holds the label of q with that bit flipped.
+    """
+    beats = []
+    for upper in range(1, 8):
+        for offset in range(3):
+            for bit in range(9):
+                for value in (0, 1):
+                    label = label_with_bit(rng, bit, value)
+                    stored_label = other_label(rng, (label, label ^ 1 << bit) + PATTERNS)
+                    new = {lower: (label ^ 1 << bit, OPEN_REGION) for lower in range(upper)}
+                    new[upper] = (label, 1 if offset else OPEN_REGION)
+                    stored = {k: (stored_label, OPEN_REGION) for k in range(10)}
+                    for k in range(upper, upper + offset):
+                        stored[k] = (stored_label, 1)
+                    beats.append(PairBeat(new, stored, 2))
+    return beats
+
+
+def stored_side_beats(rng):
+    """One beat for each lane into stored pixel t, each label bit and each level of that bit.
+
+    Every new pixel holds one label, stored pixel t holds its own and every other stored
+    pixel that label with the bit flipped. The matrix blocks the lanes into t from new
+    pixels below the lane under test.
+    """
+    beats = []
+    for lane in range(1, 24):
+        upper, target = lane_pixels(lane)
+        for bit in range(9):
+            for value in (0, 1):
+                stored_label = label_with_bit(rng, bit, value)
+                label = other_label(rng, (stored_label, stored_label ^ 1 << bit) + PATTERNS)
+                new = {}
+                for pixel in range(8):
+                    blocked = target - 2 <= pixel < upper
+                    new[pixel] = (label, 1 if blocked else OPEN_REGION)
+                stored = {k: (stored_label ^ 1 << bit, OPEN_REGION) for k in range(10)}
+                stored[target] = (stored_label, 1)
+                beats.append(PairBeat(new, stored, 2))
+    return beats
+
+
+def duplicate_beats(rng):
+    """For every two lanes, a beat in which exactly those two carry one pair.
+
+    The matrix blocks the lanes that would carry the pair in between. Two lanes of one
+    new pixel, or into one stored pixel, take each label pattern in turn.
+    """
+    beats = []
+    for upper_lane in range(24):
+        for lower_lane in range(upper_lane):
+            lower, lower_stored = lane_pixels(lower_lane)
+            upper, upper_stored = lane_pixels(upper_lane)
+            shared = lower == upper or lower_stored == upper_stored
+            for pattern in PATTERNS if shared else (None,):
+                label = pattern or other_label(rng, PATTERNS)
+                stored_label = pattern or other_label(rng, PATTERNS)
+                regions = [OPEN_REGION] * 4          # lower, upper, lower stored, upper stored
+                cross_lower = lower != upper and lower <= upper_stored <= lower + 2
+                cross_upper = lower != upper and upper <= lower_stored < upper_stored
+                if cross_lower:
+                    regions[0] = regions[3] = 1
+                if cross_upper:
+                    regions[1] = regions[2] = 0 if cross_lower else 1
+                new = {lower: (label, regions[0]), upper: (label, regions[1])}
+                stored = {lower_stored: (stored_label, regions[2]), upper_stored: (stored_label, regions[3])}
+                if lower == upper:
+                    new = {lower: (label, OPEN_REGION)}
+                if lower_stored == upper_stored:
+                    stored = {lower_stored: (stored_label, OPEN_REGION)}
+                beats.append(PairBeat(new, stored, 1))
+    return beats
+
+
+def window_groups(rng):
+    """Groups of beats that repeat one of the last four pairs written, at every lane.
+
+    A group writes four fresh pairs, in one beat or over two, then a beat with none to
+    three fresh pairs, and then repeats one of the four at one lane. The repeat is
+    dropped while fewer than four pairs were written after it. The repeated pair takes
+    labels with every bit high, or with every bit low once.
+    """
+    plans = []
+    patterns = ((0x1FF, 0x1FF), (0x100, 0x0FF), (0x0FF, 0x100))
+    for age in range(4):
+        for lane in range(24):
+            for pattern in patterns:
+                plans.append((age, lane, pattern, len(plans) % (4 - age)))
+    for age in range(1, 4):
+        for after in range(4 - age, 4):
+            for lane in (0, 11, 23):
+                plans.append((age, lane, patterns[len(plans) % 3], after))
+
+    # Inner pixels only, so that no neighbouring beat sees them
+    slots = ((1, 2), (1, 3), (4, 5), (4, 6))
+
+    def slotted(chosen, writes):
+        beat = PairBeat(writes=writes)
+        for slot, (stored_label, label) in chosen:
+            pixel, k = slots[slot]
+            beat.new[pixel] = (label, OPEN_REGION)
+            beat.stored[k] = (stored_label, OPEN_REGION)
+        return beat
+
+    groups = []
+    for number, (age, lane, pattern, after) in enumerate(plans):
+        used = set(pattern)
+
+        def fresh():
+            label = other_label(rng, used)
+            used.add(label)
+            return label
+
+        # Slots 0 and 1 share a new pixel, and so do slots 2 and 3.
+        target = 3 - age
+        pairs = []
+        for first in (0, 2):
+            label = pattern[1] if target in (first, first + 1) else fresh()
+            for slot in (first, first + 1):
+                pairs.append(pattern if slot == target else (fresh(), label))
+        latest = 4 - number % 4
+        group = []
+        if latest < 4:
+            group.append(slotted(list(enumerate(pairs))[:4 - latest], 4 - latest))
+        group.append(slotted(list(enumerate(pairs))[4 - latest:], latest))
+        if after:
+            extra = [(fresh(), fresh()) for _ in range(after)]
+            if after > 1:
+                extra[1] = (extra[1][0], extra[0][1])
+            group.append(slotted(list(enumerate(extra)), after))
+        elif number % 2:
+            group.append(slotted(list(enumerate(pairs))[4 - latest:], 0))
+        else:
+            group.append(PairBeat())
+        pixel, k = lane_pixels(lane)
+        group.append(PairBeat({pixel: (pattern[1], OPEN_REGION)}, {k: (pattern[0], OPEN_REGION)},
+                              0 if age + after < 4 else 1))
+        group.append(PairBeat())
+        groups.append(group)
+    return groups
+
+
+def spread(rng, beats):
+    """Shuffle, keeping every pair out of the four beats before it, so that the recent-pair filter drops none."""
+    waiting = list(beats)
+    rng.shuffle(waiting)
+    placed = []
+    while waiting:
+        recent = set()
+        for beat in placed[-4:]:
+            recent |= beat.pairs()
+        index = next(i for i, beat in enumerate(waiting) if not beat.pairs() & recent)
+        placed.append(waiting.pop(index))
+    return placed
+
+
+def pair_seams(groups):
+    """Fill rows of PAIRS_WIDTH words with whole groups, first and last words empty, two rows a seam."""
+    rows = []
+    row = [PairBeat()]
+    for group in groups:
+        if len(row) + len(group) >= PAIRS_WIDTH:
+            rows.append(row + [PairBeat() for _ in range(PAIRS_WIDTH - len(row))])
+            row = [PairBeat()]
+        row.extend(group)
+    rows.append(row + [PairBeat() for _ in range(PAIRS_WIDTH - len(row))])
+    if len(rows) % 2:
+        rows.append([PairBeat() for _ in range(PAIRS_WIDTH)])
+    return [rows[start:start + 2] for start in range(0, len(rows), 2)]
+
+
+def case_pairs():
+    case = Case("pairs", 1212)
+    rng = case.rng
+    case.out_mode(True, 220)
+    commit(case, PAIRS_MATRIX & m.WORD_MASK, PAIRS_MATRIX >> 32)
+
+    # An empty word after each one-bit or duplicate beat keeps its stored pixels its own.
+    seams = []
+    for beats in (new_side_beats(rng) + stored_side_beats(rng), duplicate_beats(rng)):
+        seams += pair_seams([[beat, PairBeat()] for beat in spread(rng, beats)])
+    seams += pair_seams(window_groups(rng))
+
+    swaths = [Swath(0x900 + number, PAIRS_WIDTH, first=number == 0, last=number == len(seams))
+              for number in range(len(seams) + 1)]
+    for number, rows in enumerate(seams):
+        older = swaths[number]
+        newer = swaths[number + 1]
+        for row, beats in enumerate(rows):
+            for word, beat in enumerate(beats):
+                for pixel, (label, region) in beat.new.items():
+                    put(newer.top, row, 8 * word + pixel, label, region)
+                for k, (label, region) in beat.stored.items():
+                    column = 8 * word + k - 1
+                    value = m.pixel(label, region)
+                    assert older.bottom[row][column] in (0, value), (number, row, word, k)
+                    older.bottom[row][column] = value
+    for swath in swaths:
+        swath.ensure_records(rng)
+
+    # Every top beat must write exactly the pairs that it was built for.
+    case.send(swaths[0])
+    for number, rows in enumerate(seams):
+        swath = swaths[number + 1]
+        case.header(swath)
+        case.records(swath)
+        for index, data in enumerate(swath.band_beats(swath.top)):
+            count = case.model.union_count
+            case.beat(m.TOP_BAND, data)
+            written = case.model.union_count - count
+            assert written == rows[index // PAIRS_WIDTH][index % PAIRS_WIDTH].writes, (number, index)
+        case.beats(m.BOTTOM_BAND, swath.band_beats(swath.bottom), last_on_final=True)
+        case.quiet()
+        case.read(m.UNION_COUNT)
     case.finish()
     return case
 
@@ -1277,6 +1597,7 @@ def all_cases():
         case_holdoff(),
         case_random("random_a", 1111, 14),
         case_random("random_b", 2222, 14),
+        case_pairs(),
     ]
 
 

@@ -13,18 +13,22 @@ module hosta_sst_tb;
   localparam logic [7:0] OP_WAIT_OUTPUT       = 8'h20;
   localparam logic [7:0] OP_WAIT_CYCLES       = 8'h21;
   localparam logic [7:0] OP_HEADER_GATE       = 8'h22;
+  localparam logic [7:0] OP_OUTPUT_BY         = 8'h23;
   localparam logic [7:0] OP_OUT_MODE          = 8'h30;
   localparam logic [7:0] OP_OUT_HOLD          = 8'h31;
   localparam logic [7:0] OP_IN_GAPS           = 8'h32;
   localparam logic [7:0] OP_CORE_RESET_ASSERT = 8'h40;
   localparam logic [7:0] OP_CORE_RESET_RELEASE = 8'h41;
+  localparam logic [7:0] OP_SCAN_MODE         = 8'h42;
+  localparam logic [7:0] OP_RELEASE_SAVE      = 8'h43;
+  localparam logic [7:0] OP_RELEASE_CHECK     = 8'h44;
   localparam logic [7:0] OP_MEASURE_START     = 8'h50;
   localparam logic [7:0] OP_MEASURE_STOP      = 8'h51;
   localparam logic [7:0] OP_STALL_START       = 8'h53;
   localparam logic [7:0] OP_STALL_CHECK       = 8'h54;
   localparam logic [7:0] OP_END               = 8'h7F;
 
-  localparam int STIM_DEPTH = 16384;
+  localparam int STIM_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 4096;
   localparam int SWEEP_CYCLES = 512;
   localparam int SWEEP_LIMIT = 640;            // release to first header, sync and sweep
@@ -109,6 +113,11 @@ module hosta_sst_tb;
   logic core_in_reset = 1'b1;
   longint core_release_cycle = 0;
   logic first_header_after_reset = 1'b1;
+  longint core_release_latency = -1;           // release to first header taken, clk_core cycles
+  int cfg_release_latency = -1;                // release to cfg_ack of a held request, clk_cfg cycles
+  longint saved_core_latency = -1;
+  int saved_cfg_latency = -1;
+  int cfg_waited = 0;
   int header_gate = 0;
   logic [151:0] cfg_queue [$];
   logic cfg_busy = 1'b0;
@@ -252,6 +261,9 @@ module hosta_sst_tb;
           && cycle > core_release_cycle + longint'(SWEEP_LIMIT)) begin
         fail("first header after reset accepted late");
       end
+      if (first_header_after_reset) begin
+        core_release_latency = cycle - core_release_cycle;
+      end
       first_header_after_reset = 1'b0;
     end
     @(negedge clk_core);
@@ -270,6 +282,7 @@ module hosta_sst_tb;
         fail($sformatf("cfg_ack did not go %0b (%s)", level, what));
       end
     end
+    cfg_waited = waited;
   endtask
 
   // Starts on a falling clk_cfg edge and returns on one, so that accesses run back to back.
@@ -352,6 +365,7 @@ module hosta_sst_tb;
     @(negedge clk_cfg);
     if (keep && !acknowledged) begin
       cfg_wait_ack(1'b1, "request held through rst_cfg_n");
+      cfg_release_latency = cfg_waited + 1;
       cfg_req = 1'b0;
       @(negedge clk_cfg);
       cfg_wait_ack(1'b0, "release after rst_cfg_n");
@@ -516,6 +530,11 @@ module hosta_sst_tb;
           end
           OP_WAIT_CYCLES: repeat (int'(word[31:0])) @(negedge clk_core);
           OP_HEADER_GATE: header_gate = int'(word[31:0]);
+          OP_OUTPUT_BY: begin
+            if (out_count < int'(word[31:0])) begin
+              fail($sformatf("%0d records out, %0d expected by now", out_count, word[31:0]));
+            end
+          end
           OP_OUT_MODE: begin
             out_mode = int'(word[7:0]);
             out_probability = int'(word[15:8]);
@@ -524,6 +543,30 @@ module hosta_sst_tb;
           OP_IN_GAPS: gap_probability = int'(word[7:0]);
           OP_CORE_RESET_ASSERT: core_reset_assert(int'(word[31:0]));
           OP_CORE_RESET_RELEASE: core_reset_release();
+          OP_SCAN_MODE: scan_mode = word[0];
+          OP_RELEASE_SAVE: begin
+            saved_core_latency = core_release_latency;
+            saved_cfg_latency = cfg_release_latency;
+          end
+          // scan_mode bypasses the two-flop reset synchronizer of each domain,
+          // so a release reaches the logic exactly two cycles sooner.
+          OP_RELEASE_CHECK: begin
+            if (word[0] == 1'b0) begin
+              $display("rst_core_n release to first header: %0d cycles, %0d before",
+                       core_release_latency, saved_core_latency);
+              if (saved_core_latency < 0 || core_release_latency < 0
+                  || saved_core_latency - core_release_latency != longint'(word[15:8])) begin
+                fail($sformatf("release to first header not %0d cycles shorter", word[15:8]));
+              end
+            end else begin
+              $display("rst_cfg_n release to cfg_ack: %0d cycles, %0d before",
+                       cfg_release_latency, saved_cfg_latency);
+              if (saved_cfg_latency < 0 || cfg_release_latency < 0
+                  || saved_cfg_latency - cfg_release_latency != int'(word[15:8])) begin
+                fail($sformatf("release to cfg_ack not %0d cycles shorter", word[15:8]));
+              end
+            end
+          end
           OP_MEASURE_START: measuring = 1'b1;
           OP_MEASURE_STOP: measuring = 1'b0;
           // While the union queue stays full, a band beat is accepted only
