@@ -63,7 +63,8 @@
       "+test=unions",
       "+test=holdoff",
       "+test=random_a",
-      "+test=random_b"
+      "+test=random_b",
+      "+test=pairs"
     ]
   },
   "spec": "doc/specification.rst",
