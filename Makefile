@@ -129,12 +129,18 @@ $(RUN)/5_cts.odb: $(RUN)/5_cts.inputs
 cts: $(RUN)/5_cts.odb
 
 # ROUTING
-GROUTE_INPUTS = flow/global_route.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl flow/congestion_map.py $(FUNC_SDC) $(COMMON) $(RUN)/5_cts.odb
-$(RUN)/6_groute.inputs: $(GROUTE_INPUTS) FORCE
+GROUTE_INPUTS = flow/global_route.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/5_cts.odb
+$(RUN)/6_1_repaired.inputs: $(GROUTE_INPUTS) FORCE
 	$(call stamp,$(GROUTE_INPUTS))
+$(RUN)/6_1_repaired.odb: $(RUN)/6_1_repaired.inputs
+	$(TREE_ENV) $(OPENROAD) flow/global_route.tcl > $(RUN)/6_1_groute.log 2>&1 || { tail -20 $(RUN)/6_1_groute.log; exit 1; }
+
+ANTENNA_INPUTS = flow/antennas.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl flow/congestion_map.py $(FUNC_SDC) $(COMMON) $(RUN)/6_1_repaired.odb
+$(RUN)/6_groute.inputs: $(ANTENNA_INPUTS) FORCE
+	$(call stamp,$(ANTENNA_INPUTS))
 $(RUN)/6_groute.odb: $(RUN)/6_groute.inputs
-	$(TREE_ENV) $(OPENROAD) flow/global_route.tcl > $(RUN)/6_groute.log 2>&1 || { tail -20 $(RUN)/6_groute.log; exit 1; }
-	@grep -E '^(TIMING|UTILIZATION|DENSITY|congestion map)' $(RUN)/6_groute.log
+	$(TREE_ENV) $(OPENROAD) flow/antennas.tcl > $(RUN)/6_2_antennas.log 2>&1 || { tail -20 $(RUN)/6_2_antennas.log; exit 1; }
+	@grep -E '^(ANTENNA|TIMING|UTILIZATION|DENSITY|congestion map)' $(RUN)/6_2_antennas.log
 
 groute: $(RUN)/6_groute.odb
 

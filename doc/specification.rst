@@ -327,6 +327,13 @@ Power uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps,
 Clocks
 ------
 
-``clk_core`` enters at the centre of the north edge. The tree balances to the centre of the core, and the macros hang on their own early branch, clocked 0.3 to 0.6 ns before the registers that capture their outputs. We plan 2.2 ns of insertion delay against the cap of 2.7 ns, so that the detector and classifier blocks on the same root can be balanced to us. ``clk_cfg`` drives only the register port front end, its synchronizers and the cfg scan chain.
+``clk_core`` enters at the centre of the north edge. We plan 2.2 ns of insertion delay against the cap of 2.7 ns, so that the detector and classifier blocks on the same root can be balanced to us. ``clk_cfg`` drives only the register port front end, its synchronizers and the cfg scan chain.
+
+The tree is built in two parts:
+
+* The register tree is OpenROAD's balanced tree over every flop and clock gate, with leaf clusters of at most 8 sinks because of the kit's fanout limit of 8. Its leaves use ``sg13g2_buf_4``, since ``sg13g2_buf_16`` leaves added about 50,000 um2 to the fenced regions.
+* The macro branch starts at a ``sg13g2_buf_16`` under the clock pin and drives one ``sg13g2_buf_8`` for each macro pair, placed midway between the pair's clock pins in its channel. The macros' clock pins are taken off the register tree before it is built.
+
+The macros must be clocked 0.3 to 0.6 ns before the registers that capture their read data, so that the read path gains that time from the address path, which has some 5 ns to spare. The flow measures the lead of every macro against the mean arrival at its capture registers and puts delay cells (``sg13g2_dlygate4sd1_1``) ahead of a pair's buffer until the lead is at most 0.55 ns, which keeps a margin for the step to extracted wires. ``scripts/check_clocks.tcl`` holds the final layout to the window and to the insertion cap at every sink.
 
 In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` high. Every flop is scan-replaced, with eight chains on ``clk_core`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``clk_cfg`` (``scan_cfg_in`` to ``scan_cfg_out``), stitched by placement. No chain ends on a synchronizer's first stage. The SRAMs' BIST pins are tied inactive in the wrappers, and ``A_DLY`` and ``B_DLY`` are tied to 1.

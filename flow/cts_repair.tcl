@@ -15,8 +15,10 @@ estimate_parasitics -placement
 
 # MACRO CLOCK OFFSET
 # Each macro must be clocked 0.3 to 0.6 ns before the registers that capture
-# its read data, at the slow corner. A pair that is earlier than 0.6 ns gets
-# a delay cell ahead of its buffer, until it falls in the window.
+# its read data, at the slow corner. A pair that is earlier than 0.55 ns here
+# gets a delay cell ahead of its buffer, until it falls in the window. The
+# arrivals read here carry the early derate of 5%, and the margin of 0.05 ns
+# covers that and the step from estimated to extracted wires.
 # The clock arrival at a pin is read as the capture clock delay of a path
 # that ends there. Reading it with get_property crashed the timer here.
 proc mean_capture_delay {pins} {
@@ -64,7 +66,7 @@ foreach inst [$block getInsts] {
 foreach {pair macros} $pairs {
   for {set added 0} {$added < 6} {incr added} {
     set offsets [capture_offset $macros]
-    if {[tcl::mathfunc::max {*}$offsets] <= 0.6} {
+    if {[tcl::mathfunc::max {*}$offsets] <= 0.55} {
       break
     }
     lassign [$pair_buffer($pair) getLocation] x y
@@ -93,7 +95,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -max_passes 5000
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_new_cells seam
-detailed_placement
+legalize_new_cells
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -2,7 +2,8 @@
 # Cells added by repair join no group, so the legalizer would move every one
 # of them out of the fence it was placed in. Each is adopted by the region
 # under it, or by the nearest region when that is nearer than any row open to
-# the central cells (a buffer that repair put over a macro, for one).
+# the central cells (a buffer that repair put over a macro or at a port
+# outside the core, for one).
 # Regions listed as closed take no new cells, which are then legalized into
 # the open rows beside them.
 proc adopt_new_cells {{closed {}}} {
@@ -50,6 +51,7 @@ proc adopt_new_cells {{closed {}}} {
     }
   }
 
+  set core [$block getCoreArea]
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
@@ -64,8 +66,9 @@ proc adopt_new_cells {{closed {}}} {
         break
       }
     }
+    set off_core [expr {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]}]
     set open_distance 0
-    if {$over_macro} {
+    if {$over_macro || $off_core} {
       set open_distance inf
       foreach stretch $open {
         lassign $stretch row_y from to
@@ -89,4 +92,18 @@ proc adopt_new_cells {{closed {}}} {
     }
   }
   puts "PLACE adopted $adopted new cells into regions"
+}
+
+# LEGALIZATION
+# A legalization that fails at the default displacement is tried once more
+# with a wider one, and the database is kept for inspection if that fails.
+proc legalize_new_cells {} {
+  if {![catch {detailed_placement}]} {
+    return
+  }
+  puts "PLACE legalizing again with a wider displacement"
+  if {[catch {detailed_placement -max_displacement {2000 400}}]} {
+    write_db $::run_dir/legalize_failed.odb
+    error "legalization failed"
+  }
 }

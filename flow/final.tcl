@@ -13,10 +13,10 @@ write_abstract_lef -bloat_occupied_layers $final_dir/hosta_sst.lef
 file copy -force constraints/hosta_sst.func.sdc constraints/hosta_sst.shift.sdc $final_dir
 
 # PARASITICS
-# One nominal SPEF from the flow's extraction rules. Sign-off extracts its
-# own corners.
+# One nominal SPEF from the platform's extraction rules, read where they are
+# installed. Sign-off extracts its own corners.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $final_dir/hosta_sst.spef
 
 # GDS

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # Signals stay on Metal2 to Metal5, as in global routing. Metal1 carries the
 # rails and the cells' own pins.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+detailed_route \
   -output_drc $run_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
@@ -18,7 +18,7 @@ while {[check_antennas -report_file $run_dir/antenna_$antenna_round.rpt] > 0 && 
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_placement
   global_connect
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  detailed_route \
     -output_drc $run_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_round
 }

@@ -33,8 +33,10 @@ openroad_check() {
 }
 
 # SIGN-OFF COMMAND
-step signoff_ihp signoff run signoff/hosta_sst.toml --out $out/hosta_sst
-step signoff_sky130 signoff run signoff/hosta_sst_sky130.toml --out $out/hosta_sst_sky130
+step signoff_ihp signoff run signoff/hosta_sst.toml -j 12 --record --out $out/hosta_sst
+# The sky130 build is a synthesized reference, so only its bench, on the RTL
+# and on the synthesized netlist, is run.
+step signoff_sky130 signoff run signoff/hosta_sst_sky130.toml --only lock,design,bench,gatesim --out $out/hosta_sst_sky130
 
 # OWN SCRIPTS ON THE FINAL LAYOUT
 step scan tests/scan/run.sh $run/final/hosta_sst.v $out/scan
