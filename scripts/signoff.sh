@@ -63,6 +63,7 @@ step clocks_bad expect_fail clocks_bad_run openroad_check scripts/check_clocks.t
   CLOCK_REPORT=$out/clocks_bad.rpt
 openroad_check tests/cases/narrow_die.tcl CHECK_DB=$run/final/hosta_sst.odb BAD_DB=$out/narrow_die.odb \
   > $out/narrow_die_db.log 2>&1
+step xprop_bad tests/cases/reset_tied_high.sh $run/final/hosta_sst.v $out/xprop_bad
 step floorplan_bad expect_fail floorplan_bad_run openroad_check scripts/check_floorplan.tcl CHECK_DB=$out/narrow_die.odb \
   CHECK_STAGE=final
 

@@ -27,14 +27,16 @@ module xprop_tb;
   logic [7:0]   scan_out;
   logic         scan_cfg_in = 1'b0;
   logic         scan_cfg_out;
-  logic [12:0]  control;
+  logic [3:0]   control;
 
   hosta_sst dut (.*);
 
   always #4.1665 clk_core = ~clk_core;
   always #12.5 clk_cfg = ~clk_cfg;
 
-  assign control = {s_axis_pix_tready, m_axis_blob_tvalid, m_axis_blob_tlast, cfg_ack, scan_out, scan_cfg_out};
+  // The scan outputs are not checked. Once the chains are stitched they show
+  // the last flop of each chain, which may be a data register without reset.
+  assign control = {s_axis_pix_tready, m_axis_blob_tvalid, m_axis_blob_tlast, cfg_ack};
 
   // The SRAMs start unknown, so this also shows that no table or band read
   // reaches a control output before the sweep has written it.
@@ -46,8 +48,8 @@ module xprop_tb;
       @(negedge clk_core);
       // A reduction XOR is unknown exactly when some bit is unknown.
       if ((^control) === 1'bx) begin
-        $display("XPROP FAIL at %0t ps: tready %b tvalid %b tlast %b ack %b scan %b %b", $time,
-                 s_axis_pix_tready, m_axis_blob_tvalid, m_axis_blob_tlast, cfg_ack, scan_out, scan_cfg_out);
+        $display("XPROP FAIL at %0t ps: tready %b tvalid %b tlast %b ack %b", $time,
+                 s_axis_pix_tready, m_axis_blob_tvalid, m_axis_blob_tlast, cfg_ack);
         $finish;
       end
     end
