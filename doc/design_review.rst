@@ -63,17 +63,17 @@ The last column names the testbench run (``+test=NAME`` of ``tb/hosta_sst_tb.sv`
      - the seam channels, the incoming beat and the 432 request wires all cross the west middle band's east edge, using about 72% of its tracks
      - serious
      - comparator, filter and queue form one central region into which the seam channels open
-     - run records R01 (71,200 overflow, the failing case seen) and R06 (overflow 1 after the fixes there); timing at global route is still open (-5.232 ns, union queue)
+     - run records R01 (71,200 overflow, the failing case seen), R06 (overflow 1 without a clock tree) and R08 (24 after the tree and repair, 31,597 router markers after the first detailed-route pass); setup in the union queue's 36 to 39 level ``held_mask`` paths is still open (-1.159 ns at global route in R08)
    * - DR-11
      - engine, merger and resolver (about 6,000 cells) in the east middle band reach 73 to 92% local density
      - serious
      - engine in the north-east channel, record merge in the south-east channel, resolver and output slice in the east band, each region below about 65%
-     - run records R01 and R06: every fence below 65% at global placement (CI check); after repair the west band's inner end reads 66.6% (*open*)
+     - run records R01 and R06: every fence below 65% at global placement (CI check). After the tree and repair (R08) the input fence reads 71.0% and the west band's inner end 73.0%, and the design routed (*open* above 65%)
    * - DR-12
      - most SRAM ``VDD!`` stripes reach only 39 to 47 um from the pin edge, so a coarse core-wide Metal5 pitch misses them, and ``VDDARRAY!`` had no connection
      - minor
      - per-macro Metal5 straps over the ``VDD!`` band and the array, supplies connected by pin name
-     - the unconnected-supply check of the CI flow and ``check_power_grid`` in every run since R02; sign-off grid, macros and ir not run yet (*open*)
+     - the unconnected-supply check of the CI flow and ``check_power_grid`` in every run since R02; signoff's grid and macros items pass on the R08 tree database, and its ir item on the routed layout gives 0.11% on VDD and 0.10% on VSS at the feed points of the assumed chip grid (R08)
    * - DR-13
      - the older bank read as one run of words makes the NE compare at a row end use the next row's first pixel, joining blobs at opposite edges
      - minor

@@ -11,28 +11,30 @@ Views
 
    * - View
      - Made by
-     - Status
+     - File under ``build/hosta_sst/final/``
    * - GDS
-     - ``make gds``
-     - not yet built
+     - ``make views`` (KLayout stream of the routed DEF with the kit's cell and SRAM layouts)
+     - ``hosta_sst.gds``
    * - LEF abstract
-     - ``make views``
-     - not yet built
+     - ``make views`` (``write_abstract_lef``)
+     - ``hosta_sst.lef``
    * - Liberty (slow, typical, fast)
      - ``make views``, one OpenROAD session per corner
-     - not yet built
+     - ``hosta_sst_slow.lib``, ``hosta_sst_typ.lib``, ``hosta_sst_fast.lib``
    * - Netlist
      - ``make views``
-     - not yet built
+     - ``hosta_sst.v``
    * - SPEF
-     - ``make views``
-     - not yet built
+     - ``make views``, nominal extraction rules of the platform
+     - ``hosta_sst.spef``
    * - SDC (``func``, ``shift``)
-     - ``constraints/``
-     - written
+     - ``constraints/``, copied
+     - ``hosta_sst.func.sdc``, ``hosta_sst.shift.sdc``
    * - sky130 reference netlist
-     - ``make synth-sky130``
-     - synthesized only, typical Liberty
+     - ``make synth-sky130``, typical Liberty only
+     - ``build/sky130/synth.v``
+
+The views of run R08 come from a layout whose detailed routing stopped after four passes with markers left, and whose setup misses at the slow corner (see ``signoff/pending``). They are fit for floorplanning the chip, not for its sign-off. The Liberty views are written from the functional SDC, which sets a driving cell on every input, so each arc carries that cell's delay.
 
 Clocks and resets
 -----------------

@@ -68,10 +68,17 @@ The survivors, each with the reason no run catches it:
 * The clock gate of one union queue entry with its clock inverted. The entry then loads on the falling edge, with the same enable and data that it would take at the next rising edge. Its valid bit still changes on the rising edge, so nothing reads the entry in between and no port shows the difference.
 * In control logic: a read enable of one seam macro stuck high, the comparator's first valid flag without its reset, and the engine's hop limit (``LOOP``). The flag is cleared by the clock while the reset is held, and no legal stream reaches the hop limit after the sweep. We have not traced why the extra seam reads never reach a port.
 
-Not verified yet
-----------------
+Netlist runs
+------------
 
-* Gate-level simulation of the IHP netlists and of the sky130 reference netlist.
-* The scan shift simulation through every chain and the four-state Icarus run.
+* The sky130 reference netlist runs all twelve runs from three random starts and from all ones (``signoff run signoff/hosta_sst_sky130.toml --only lock,design,bench,gatesim``).
+* ``tests/scan/run.sh`` traces every chain of a netlist from its scan input through the SCD pins, without reading the flow's chain list, and shifts walking and random patterns through all nine chains at once in Icarus, with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns. On the netlist after global route (run R08) it passed: lengths 518 and 519 on ``clk_core``, 86 on ``clk_cfg``, and no chain ends on a synchronizer's first stage. ``tests/cases/break_scan_chain.sh`` makes three broken copies (a scan data pin moved, a scan enable tied low, a chain end renamed to a synchronizer's first stage) and each is rejected.
+* ``tests/xprop/run.sh`` releases both resets in Icarus with every flop and SRAM unknown and checks that ``s_axis_pix_tready``, ``m_axis_blob_tvalid``, ``m_axis_blob_tlast`` and ``cfg_ack`` are never unknown over 800 cycles, and that ready rises after the sweep. It passed on the R08 netlist after global route. ``tests/cases/reset_tied_high.sh`` ties every flop reset high and is rejected. The scan outputs are left out, because after stitching they show the last flop of a chain, which may have no reset.
+* Gate-level simulation of the final IHP netlist is signoff's ``gatesim`` item of the full run, recorded in the run records.
+
+Not verified
+------------
+
 * ``LOOP`` is never raised by a test, because the sweep leaves no table state that can form a loop.
 * A flag set and cleared in the same cycle is not forced by a test, because the register port cannot be timed to a core cycle from outside.
+* The bench never runs with ``scan_en`` high, so capture through the scan muxes in functional timing is covered only by the shift simulation.
