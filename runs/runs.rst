@@ -76,3 +76,23 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - not run
      - 544,200 at the floorplan (53.0%), 56.7% after repair
      - r06-congestion-and-placement
+   * - R07
+     - 58d7255 RTL, first clock tree (R06 placement)
+     - global route
+     - -0.603 after the tree, -10.540 routed before repair
+     - -10.6 after the tree, not recorded routed
+     - 0.03 ns after the tree, fast corner
+     - 10,707
+     - not run
+     - not recorded
+     - r07-clock-tree
+   * - R08
+     - 58d7255 RTL, flow of this record's commit
+     - GDS and a whole sign-off run (first detailed-route pass only)
+     - +0.110 placed, -0.187 after the tree, -1.159 routed globally, -2.650 at sign-off
+     - 0 placed, -0.274 after the tree, -7.9 routed globally, -701.8 at sign-off
+     - -0.011 ns at sign-off (3 endpoints)
+     - 24
+     - 5,061 (deck), 13,812 router markers
+     - 544,200 at the floorplan (53.0%), 61.6% after the tree and repair
+     - r07-clock-tree
