@@ -53,20 +53,25 @@ module sst_resolve (
   logic           issue;
   logic           held_valid;
   logic           held_leaves;
-  logic           held_free;
   logic           trailer_load;
   logic           entry_valid;
   logic           entry_root;
+  logic           found_root;
   logic           read_pending;
   logic           skid_valid;
   logic           slice_valid;
 
   // A read is issued only when every read in flight and every record held
   // downstream still fits in the held entry and the two output registers, so
-  // no captured entry ever has to wait at the macro pins.
+  // no captured entry ever has to wait at the macro pins. A found entry counts
+  // only as a root, so that a walk without roots still reads every cycle.
+  logic [1:0] in_flight;
+  logic [1:0] stored;
   logic [2:0] committed;
 
-  assign committed = {2'b00, held_valid} + {2'b00, skid_valid} + {2'b00, slice_valid} + {2'b00, read_pending} + {2'b00, entry_valid};
+  assign in_flight = {1'b0, read_pending} + {1'b0, entry_valid} + {1'b0, found_root};
+  assign stored = {1'b0, held_valid} + {1'b0, skid_valid} + {1'b0, slice_valid};
+  assign committed = {1'b0, in_flight} + {1'b0, stored};
   assign issue = state == RESOLVE_WALK && committed <= 3'd2;
 
   assign resolve_busy = state != RESOLVE_IDLE;
@@ -123,7 +128,7 @@ module sst_resolve (
     end
     if (state == RESOLVE_WAIT) begin
       blob_count <= 9'd0;
-    end else if (entry_root) begin
+    end else if (found_root) begin
       blob_count <= blob_count + 9'd1;
     end
   end
@@ -153,43 +158,33 @@ module sst_resolve (
   // A finished root is valid and points at itself in its own set.
   assign entry_root = entry_valid && walk_entry[18] && walk_entry[9] == walk_set && walk_entry[8:0] == entry_label;
 
-  // HELD ENTRY
-  logic        held_trailer;
-  logic [8:0]  held_label;
-  logic [7:0]  held_region_set;
-  logic [63:0] held_record;
-
-  assign held_leaves = held_valid && !skid_valid;
-  assign held_free = !held_valid || held_leaves;
-  assign trailer_load = state == RESOLVE_FINISH && !read_pending && !entry_valid && held_free;
+  // FOUND ENTRY
+  // Every entry and its record are registered once more with the root flag,
+  // so that the held entry's wide load comes from a flop and not from the
+  // root compare.
+  logic [8:0]  found_label;
+  logic [7:0]  found_region_set;
+  logic [63:0] found_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else if (entry_root || trailer_load) begin
-      held_valid <= 1'b1;
-    end else if (held_leaves) begin
-      held_valid <= 1'b0;
+      found_root <= 1'b0;
+    end else begin
+      found_root <= entry_root;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_root) begin
-      held_trailer <= 1'b0;
-      held_label <= entry_label;
-      held_region_set <= walk_entry[17:10];
-      held_record <= walk_record;
-    end else if (trailer_load) begin
-      held_trailer <= 1'b1;
-      held_label <= blob_count;
-      held_region_set <= 8'd0;
-      held_record <= 64'd0;
-    end
+    found_label <= entry_label;
+    found_region_set <= walk_entry[17:10];
+    found_record <= walk_record;
   end
 
   // REPORTED REGION
   // Pairwise choice in code order: the higher code wins only with a strictly
   // higher rank, so ties go to the lower code and an empty set gives code 0.
+  // It is taken from the found entry, since the ranks hold still while a
+  // walk runs.
   typedef struct packed {
     logic       present;
     logic [2:0] rank;
@@ -211,7 +206,7 @@ module sst_resolve (
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      regions[r] = {held_region_set[r], rank_active[3*r +: 3], 3'(r)};
+      regions[r] = {found_region_set[r], rank_active[3*r +: 3], 3'(r)};
     end
     for (int i = 0; i < 4; i++) begin
       pairs[i] = stricter(regions[2*i], regions[2*i+1]);
@@ -223,6 +218,44 @@ module sst_resolve (
   end
 
   assign unused_strictest = {strictest.present, strictest.rank};
+
+  // HELD ENTRY
+  logic        held_trailer;
+  logic [8:0]  held_label;
+  logic [7:0]  held_region_set;
+  logic [2:0]  held_reported;
+  logic [63:0] held_record;
+
+  assign held_leaves = held_valid && !skid_valid;
+  // The trailer waits for an empty held entry rather than one that is
+  // leaving, so that the held entry's load enable comes from flops alone.
+  assign trailer_load = state == RESOLVE_FINISH && !read_pending && !entry_valid && !found_root && !held_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (found_root || trailer_load) begin
+      held_valid <= 1'b1;
+    end else if (held_leaves) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (found_root) begin
+      held_trailer <= 1'b0;
+      held_label <= found_label;
+      held_region_set <= found_region_set;
+      held_reported <= strictest.code;
+      held_record <= found_record;
+    end else if (trailer_load) begin
+      held_trailer <= 1'b1;
+      held_label <= blob_count;
+      held_region_set <= 8'd0;
+      held_reported <= 3'd0;
+      held_record <= 64'd0;
+    end
+  end
 
   // OUTPUT SLICE
   // The slice register drives the port, and the skid register behind it takes
@@ -237,7 +270,7 @@ module sst_resolve (
 
   always_comb begin
     built.swath = swath;
-    built.reported = strictest.code;
+    built.reported = held_reported;
     built.record = held_record;
     built.region_set = held_region_set;
     built.label = held_label;

@@ -110,13 +110,14 @@ module sst_union_queue #(
   assign held_count = g_suffix[5].from_lane[0];
 
   // LAST FOUR OF THE HELD BEAT
-  logic [8:0] held_last_older [4];
-  logic [8:0] held_last_newer [4];
+  // Only the pixels of each pair are picked out here. The labels are selected
+  // behind the counted registers, to keep the suffix count and the label
+  // select out of one cycle.
+  logic [7:0] held_select_new [4];
+  logic [9:0] held_select_stored [4];
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_held_last
     logic [23:0] select_lane;
-    logic [7:0]  select_new;
-    logic [9:0]  select_stored;
 
     for (genvar lane = 0; lane < 24; lane++) begin : g_select
       if (entry == 0) begin : g_newest
@@ -127,7 +128,7 @@ module sst_union_queue #(
     end
 
     for (genvar pixel = 0; pixel < 8; pixel++) begin : g_select_new
-      assign select_new[pixel] = select_lane[3 * pixel] || select_lane[3 * pixel + 1] || select_lane[3 * pixel + 2];
+      assign held_select_new[entry][pixel] = select_lane[3 * pixel] || select_lane[3 * pixel + 1] || select_lane[3 * pixel + 2];
     end
 
     for (genvar pixel = 0; pixel < 10; pixel++) begin : g_select_stored
@@ -136,18 +137,7 @@ module sst_union_queue #(
       for (genvar lane = 0; lane < 24; lane++) begin : g_lane
         assign from_lane[lane] = select_lane[lane] && lane / 3 + lane % 3 == pixel;
       end
-      assign select_stored[pixel] = from_lane != 24'd0;
-    end
-
-    always_comb begin
-      held_last_older[entry] = 9'd0;
-      held_last_newer[entry] = 9'd0;
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        held_last_newer[entry] = held_last_newer[entry] | ({9{select_new[pixel]}} & held_new_labels[9 * pixel +: 9]);
-      end
-      for (int pixel = 0; pixel < 10; pixel++) begin
-        held_last_older[entry] = held_last_older[entry] | ({9{select_stored[pixel]}} & held_stored_labels[9 * pixel +: 9]);
-      end
+      assign held_select_stored[entry][pixel] = from_lane != 24'd0;
     end
   end
 
@@ -169,7 +159,7 @@ module sst_union_queue #(
   end
 
   // COUNTED BEAT
-  // The beat before the held one, with its last four survivors picked out
+  // The beat before the held one, with the pixels of its last four survivors
   // and the distance that each lane moves in the compaction.
   logic        counted_clk;
   logic [3:0]  counted_count;               // survivors, thermometer code saturating at four
@@ -179,7 +169,9 @@ module sst_union_queue #(
   logic [4:0]  counted_total;
   logic [71:0] counted_new_labels;
   logic [89:0] counted_stored_labels;
-  logic [8:0]  counted_last_older [4];      // entry 0 is the newest
+  logic [7:0]  counted_select_new [4];      // entry 0 is the newest
+  logic [9:0]  counted_select_stored [4];
+  logic [8:0]  counted_last_older [4];
   logic [8:0]  counted_last_newer [4];
 
   sst_clock_gate u_counted_gate (
@@ -199,8 +191,21 @@ module sst_union_queue #(
     counted_new_labels <= held_new_labels;
     counted_stored_labels <= held_stored_labels;
     for (int entry = 0; entry < 4; entry++) begin
-      counted_last_older[entry] <= held_last_older[entry];
-      counted_last_newer[entry] <= held_last_newer[entry];
+      counted_select_new[entry] <= held_select_new[entry];
+      counted_select_stored[entry] <= held_select_stored[entry];
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_counted_last
+    always_comb begin
+      counted_last_older[entry] = 9'd0;
+      counted_last_newer[entry] = 9'd0;
+      for (int pixel = 0; pixel < 8; pixel++) begin
+        counted_last_newer[entry] = counted_last_newer[entry] | ({9{counted_select_new[entry][pixel]}} & counted_new_labels[9 * pixel +: 9]);
+      end
+      for (int pixel = 0; pixel < 10; pixel++) begin
+        counted_last_older[entry] = counted_last_older[entry] | ({9{counted_select_stored[entry][pixel]}} & counted_stored_labels[9 * pixel +: 9]);
+      end
     end
   end
 
@@ -216,8 +221,8 @@ module sst_union_queue #(
 
   // RECENT PAIRS
   // The recent pairs are the last four written before the counted beat, and
-  // the window is the last four written before the held beat. Entry 0 is the
-  // newest.
+  // the window is the last four written before the held beat, which becomes
+  // the recent pairs when the counted beat moves on. Entry 0 is the newest.
   logic [3:0] recent_valid;
   logic       recent_clk;
   logic [8:0] recent_older [4];
@@ -272,20 +277,27 @@ module sst_union_queue #(
   end
 
   // FILTER
-  // The held beat's survivors count as written, so a window entry stays
-  // among the last four only while fewer than four of them follow it.
+  // The counted beat's pairs and the recent pairs are compared apart rather
+  // than through the window, so that no select lies ahead of the compares.
+  // The held beat's survivors count as written, so an earlier pair stays
+  // among the last four only while fewer than four pairs follow it.
   logic [7:0] new_equal_held [8];           // request new label i against held new label
   logic [9:0] stored_equal_held [10];
-  logic [3:0] new_equal_window [8];
-  logic [3:0] stored_equal_window [10];
-  logic [3:0] window_live;
+  logic [3:0] new_equal_counted [8];
+  logic [3:0] stored_equal_counted [10];
+  logic [3:0] new_equal_recent [8];
+  logic [3:0] stored_equal_recent [10];
+  logic [3:0] following;                    // pairs after the recent ones, thermometer code
+  logic [3:0] counted_live;
+  logic [3:0] recent_live;
 
   for (genvar pixel = 0; pixel < 8; pixel++) begin : g_new_equal
     for (genvar other = 0; other < 8; other++) begin : g_held
       assign new_equal_held[pixel][other] = new_labels[9 * pixel +: 9] == held_new_labels[9 * other +: 9];
     end
     for (genvar entry = 0; entry < 4; entry++) begin : g_window
-      assign new_equal_window[pixel][entry] = new_labels[9 * pixel +: 9] == window_newer[entry];
+      assign new_equal_counted[pixel][entry] = new_labels[9 * pixel +: 9] == counted_last_newer[entry];
+      assign new_equal_recent[pixel][entry] = new_labels[9 * pixel +: 9] == recent_newer[entry];
     end
   end
 
@@ -294,12 +306,16 @@ module sst_union_queue #(
       assign stored_equal_held[pixel][other] = stored_labels[9 * pixel +: 9] == held_stored_labels[9 * other +: 9];
     end
     for (genvar entry = 0; entry < 4; entry++) begin : g_window
-      assign stored_equal_window[pixel][entry] = stored_labels[9 * pixel +: 9] == window_older[entry];
+      assign stored_equal_counted[pixel][entry] = stored_labels[9 * pixel +: 9] == counted_last_older[entry];
+      assign stored_equal_recent[pixel][entry] = stored_labels[9 * pixel +: 9] == recent_older[entry];
     end
   end
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_window_live
-    assign window_live[entry] = window_valid[entry] && !held_count[3 - entry];
+  assign following = add_saturated(counted_count, held_count);
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_live
+    assign counted_live[entry] = counted_count[entry] && !held_count[3 - entry];
+    assign recent_live[entry] = recent_valid[entry] && !following[3 - entry];
   end
 
   for (genvar lane = 0; lane < 24; lane++) begin : g_filter
@@ -307,7 +323,8 @@ module sst_union_queue #(
     localparam int STORED = lane / 3 + lane % 3;
 
     logic [23:0] held_hit;
-    logic [3:0]  window_hit;
+    logic [3:0]  counted_hit;
+    logic [3:0]  recent_hit;
 
     for (genvar other = 0; other < 24; other++) begin : g_held_lane
       assign held_hit[other] = held_last_four[other]
@@ -315,49 +332,99 @@ module sst_union_queue #(
                             && stored_equal_held[STORED][other / 3 + other % 3];
     end
 
-    assign window_hit = window_live & new_equal_window[NEW] & stored_equal_window[STORED];
-    assign survivors[lane] = requests_valid && lane_valid[lane] && held_hit == 24'd0 && window_hit == 4'd0;
+    assign counted_hit = counted_live & new_equal_counted[NEW] & stored_equal_counted[STORED];
+    assign recent_hit = recent_live & new_equal_recent[NEW] & stored_equal_recent[STORED];
+    assign survivors[lane] = requests_valid && lane_valid[lane] && held_hit == 24'd0 && counted_hit == 4'd0 && recent_hit == 4'd0;
   end
 
   // COMPACTION
-  // One bit of each distance per level, from the lowest. Survivors keep their
+  // One bit of each distance per level, from the lowest. The moves of every
+  // level are worked out on the counted beat and registered, and the pairs
+  // follow them a cycle later through plain muxes. Survivors keep their
   // order, so no two of them ever meet in one position.
-  for (genvar level = 0; level <= 5; level++) begin : g_compact
-    logic [23:0] occupied;
-    logic [17:0] pair [24];
+  logic routed_clk;
 
-    if (level < 5) begin : g_carry
-      logic [4:0] shift [24];                // distance still to move
+  for (genvar level = 0; level <= 5; level++) begin : g_route
+    logic [23:0] occupied;
+    logic [23:0] move;                      // position takes the one STEP above
+    logic [4:0]  shift [24];                // distance still to move
+
+    if (level > 0) begin : g_register
+      logic [23:0] routed_move;
+
+      always_ff @(posedge routed_clk) begin
+        routed_move <= move;
+      end
     end
 
     for (genvar position = 0; position < 24; position++) begin : g_position
       if (level == 0) begin : g_lane
         assign occupied[position] = counted_mask[position];
-        assign pair[position] = {counted_stored_labels[9 * (position / 3 + position % 3) +: 9], counted_new_labels[9 * (position / 3) +: 9]};
-        assign g_carry.shift[position] = counted_shift[position];
+        assign move[position] = 1'b0;
+        assign shift[position] = counted_shift[position];
       end else begin : g_move
         localparam int STEP = 1 << (level - 1);
 
         logic stay;
         logic arrive;
 
-        assign stay = g_compact[level - 1].occupied[position] && !g_compact[level - 1].g_carry.shift[position][level - 1];
+        assign stay = g_route[level - 1].occupied[position] && !g_route[level - 1].shift[position][level - 1];
         if (position + STEP < 24) begin : g_from_above
-          assign arrive = g_compact[level - 1].occupied[position + STEP] && g_compact[level - 1].g_carry.shift[position + STEP][level - 1];
-          assign pair[position] = ({18{stay}} & g_compact[level - 1].pair[position])
-                               | ({18{arrive}} & g_compact[level - 1].pair[position + STEP]);
-          if (level < 5) begin : g_shift
-            assign g_carry.shift[position] = ({5{stay}} & g_compact[level - 1].g_carry.shift[position])
-                                          | ({5{arrive}} & g_compact[level - 1].g_carry.shift[position + STEP]);
-          end
+          assign arrive = g_route[level - 1].occupied[position + STEP] && g_route[level - 1].shift[position + STEP][level - 1];
+          assign shift[position] = ({5{stay}} & g_route[level - 1].shift[position])
+                                | ({5{arrive}} & g_route[level - 1].shift[position + STEP]);
         end else begin : g_top
           assign arrive = 1'b0;
-          assign pair[position] = {18{stay}} & g_compact[level - 1].pair[position];
-          if (level < 5) begin : g_shift
-            assign g_carry.shift[position] = {5{stay}} & g_compact[level - 1].g_carry.shift[position];
-          end
+          assign shift[position] = {5{stay}} & g_route[level - 1].shift[position];
         end
         assign occupied[position] = stay || arrive;
+        assign move[position] = arrive;
+      end
+    end
+  end
+
+  // ROUTED BEAT
+  // The extra stage adds a cycle to the queue and leaves the filter and the
+  // write order as they are. A position that ends empty carries any pair,
+  // since only open slots are written.
+  logic        routed_valid;
+  logic [23:0] routed_slots;
+  logic [4:0]  routed_total;
+  logic [71:0] routed_new_labels;
+  logic [89:0] routed_stored_labels;
+
+  sst_clock_gate u_routed_gate (
+    .clk         (clk),
+    .enable      (advance && counted_valid),
+    .test_enable (scan_en),
+    .gated_clk   (routed_clk)
+  );
+
+  always_ff @(posedge routed_clk) begin
+    routed_slots <= g_route[5].occupied;
+    routed_total <= counted_total;
+    routed_new_labels <= counted_new_labels;
+    routed_stored_labels <= counted_stored_labels;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      routed_valid <= 1'b0;
+    end else if (advance) begin
+      routed_valid <= counted_valid;
+    end
+  end
+
+  for (genvar level = 0; level <= 5; level++) begin : g_compact
+    logic [17:0] pair [24];
+
+    for (genvar position = 0; position < 24; position++) begin : g_position
+      if (level == 0) begin : g_lane
+        assign pair[position] = {routed_stored_labels[9 * (position / 3 + position % 3) +: 9], routed_new_labels[9 * (position / 3) +: 9]};
+      end else if (position + (1 << (level - 1)) < 24) begin : g_from_above
+        assign pair[position] = g_route[level].g_register.routed_move[position] ? g_compact[level - 1].pair[position + (1 << (level - 1))] : g_compact[level - 1].pair[position];
+      end else begin : g_top
+        assign pair[position] = g_compact[level - 1].pair[position];
       end
     end
   end
@@ -379,7 +446,7 @@ module sst_union_queue #(
 
   sst_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (advance && counted_valid),
+    .enable      (advance && routed_valid),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -388,20 +455,20 @@ module sst_union_queue #(
     for (int slot = 0; slot < 24; slot++) begin
       pending_pair[slot] <= g_compact[5].pair[slot];
     end
-    pending_slots <= g_compact[5].occupied;
+    pending_slots <= routed_slots;
     pending_base <= allocation;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       allocation <= '0;
-    end else if (advance && counted_valid) begin
-      if (8'(allocation) + 8'(counted_total) >= 8'(2 * DEPTH)) begin
-        allocation <= pointer_t'(8'(allocation) + 8'(counted_total) - 8'(2 * DEPTH));
-      end else if (8'(allocation) + 8'(counted_total) >= 8'(DEPTH)) begin
-        allocation <= pointer_t'(8'(allocation) + 8'(counted_total) - 8'(DEPTH));
+    end else if (advance && routed_valid) begin
+      if (8'(allocation) + 8'(routed_total) >= 8'(2 * DEPTH)) begin
+        allocation <= pointer_t'(8'(allocation) + 8'(routed_total) - 8'(2 * DEPTH));
+      end else if (8'(allocation) + 8'(routed_total) >= 8'(DEPTH)) begin
+        allocation <= pointer_t'(8'(allocation) + 8'(routed_total) - 8'(DEPTH));
       end else begin
-        allocation <= pointer_t'(8'(allocation) + 8'(counted_total));
+        allocation <= pointer_t'(8'(allocation) + 8'(routed_total));
       end
     end
   end
@@ -419,7 +486,7 @@ module sst_union_queue #(
   count_t      free_next;
   logic [23:0] open_next;
 
-  assign incoming = counted_valid ? counted_total : 5'd0;
+  assign incoming = routed_valid ? routed_total : 5'd0;
 
   always_comb begin
     if (advance) begin
@@ -437,7 +504,7 @@ module sst_union_queue #(
 
   for (genvar slot = 0; slot < 24; slot++) begin : g_open
     if (slot < DEPTH) begin : g_first_pass
-      assign open_next[slot] = advance ? counted_valid && g_compact[5].occupied[slot] : pending_slots[slot] && 5'(slot) >= done_next;
+      assign open_next[slot] = advance ? routed_valid && routed_slots[slot] : pending_slots[slot] && 5'(slot) >= done_next;
     end else begin : g_later_pass
       assign open_next[slot] = !advance && pending_slots[slot] && 5'(slot) >= done_next && slot < int'(done_next) + DEPTH;
     end
@@ -605,13 +672,16 @@ module sst_union_queue #(
   // state from the first clocks of a reset, so it carries no reset itself.
   logic held_valid_next;
   logic counted_valid_next;
+  logic routed_valid_next;
 
   assign held_valid_next = advance ? requests_valid : held_valid;
   assign counted_valid_next = advance ? held_count[0] : counted_valid;
+  assign routed_valid_next = advance ? counted_valid : routed_valid;
 
   always_ff @(posedge clk) begin
     idle <= !held_valid_next
          && !counted_valid_next
+         && !routed_valid_next
          && remaining_next == 5'd0
          && free_next == count_t'(DEPTH)
          && !output_valid_next;

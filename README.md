@@ -8,7 +8,16 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 58d7255 (`rtl/`, `rtl/ihp/`, `rtl/sky130/` and `design.json`'s RTL list unchanged since). Later changes to the design go through ECO scripts on the routed database, the first of them a pipeline cut in the union queue's `held_mask` logic (36 to 39 levels on the failing paths). The outline is fixed from the measured area of that netlist:
+The RTL was frozen at commit 58d7255, and the outline is fixed from the measured area of that netlist. After the freeze an RTL change is made in `rtl/` like any other, when a report, a review or a failing test gives its reason, and the outline and pin sides stay as frozen. An ECO script on the frozen database is kept for a change that is asked for as an ECO, and none has been.
+
+Changes after the freeze:
+
+| Change | Reason |
+|---|---|
+| Union queue: a routed stage after the counted beat, last-four selects held as pixel flags, separate filter compares for the counted beat and the recent pairs | Setup failed after routing (R08, -2.650 ns) on the compaction and on `held_mask` logic of 36 to 39 levels, which had passed at placement (+0.115 ns in R06) |
+| Resolver: a found stage between the table read and the held entry | The walk set compare drove the 84-register held load in one cycle and led the failing paths after the tree (R08) |
+
+The outline at the freeze:
 
 | Figure | Value |
 |---|---|
