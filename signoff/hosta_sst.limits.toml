@@ -76,3 +76,8 @@ min = 8.0
 [[goal]]
 figure = "bench_union_interval"    # cycles per retired union, sustained
 max = 4.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 1.6:1 outline fixed at RTL freeze, 2,009.76 x 1,256.10 um
+max = 2524460
