@@ -49,7 +49,18 @@ if {$kit eq "ihp"} {
       copy_into $out/lib/$role [list $sram/lib/${macro}_$corner.lib]
     }
   }
-  copy_into $out [list $cells/sg13g2.lyt $cells/sg13g2.lyp $cells/sg13g2.map $cells/rcx_patterns.rules]
+  copy_into $out [list $cells/sg13g2.lyt $cells/sg13g2.lyp $cells/sg13g2.map]
+
+  # EXTRACTION RULES
+  # The kit's own OpenRCX rules, which sign-off extracts with. The platform's
+  # rcx_patterns.rules is a link, so the file itself is copied.
+  set rules $pdk/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  if {![file isfile $rules]} {
+    puts stderr "kit_setup: missing $rules"
+    exit 1
+  }
+  file delete -force $out/rcx_patterns.rules
+  file copy $rules $out/rcx_patterns.rules
 
   # TRACKS
   # The platform's Metal1 to Metal5 tracks miss the cell grid. The pitches
