@@ -49,8 +49,20 @@ for cell in result.each_cell():
     if cell.name != top and cell.parent_cells() == 0:
         print(f"STREAM ERROR orphan cell {cell.name}")
         errors += 1
+tops = [cell.name for cell in result.top_cells()]
+if tops != [top]:
+    print(f"STREAM ERROR top cells {tops}, not {top} alone")
+    errors += 1
+
+# TopMetal2 (134) and TopVia2 (133) belong to the chip, in every datatype and
+# at every level of the hierarchy.
+for index in result.layer_indexes():
+    info = result.get_info(index)
+    if info.layer in (133, 134) and not top_cell.begin_shapes_rec(index).at_end():
+        print(f"STREAM ERROR shapes on layer {info.layer}/{info.datatype}")
+        errors += 1
 if errors:
     sys.exit(1)
 
 result.write(gds_path)
-print(f"STREAM wrote {gds_path}, {sum(1 for _ in result.each_cell())} cells")
+print(f"STREAM wrote {os.path.basename(gds_path)}, top cell {top}, nothing on TopMetal2, {sum(1 for _ in result.each_cell())} cells")

@@ -3,7 +3,7 @@
 set kit_dir $::env(KIT_DIR)
 set run_dir $::env(RUN_DIR)
 set corner $::env(MODEL_CORNER)
-set_thread_count 8
+set_thread_count 4
 foreach lef [list $kit_dir/lef/sg13g2_tech.lef $kit_dir/lef/sg13g2_stdcell.lef {*}[lsort [glob $kit_dir/lef/RM_IHPSG13_*.lef]]] {
   read_lef $lef
 }
@@ -11,7 +11,15 @@ foreach lib [lsort [glob $kit_dir/lib/$corner/*.lib]] {
   read_liberty $lib
 }
 read_db $run_dir/final/hosta_sst.odb
-read_spef $run_dir/final/hosta_sst.spef
-set ::clock_tree_built 1
-read_sdc constraints/hosta_sst.func.sdc
+
+# PARASITICS
+# The typical corner takes the nominal extraction.
+set spef $run_dir/final/hosta_sst_$corner.spef
+if {$corner eq "typ"} {
+  set spef $run_dir/final/hosta_sst.spef
+}
+read_spef $spef
+
+# MODEL
+read_sdc constraints/hosta_sst.model.sdc
 write_timing_model -library_name hosta_sst_$corner -cell_name hosta_sst $run_dir/final/hosta_sst_$corner.lib
