@@ -16,7 +16,7 @@ FUNC_SDC := constraints/hosta_sst.func.sdc
 SHIFT_SDC := constraints/hosta_sst.shift.sdc
 COMMON := flow/setup.tcl $(KIT)/kit.stamp
 
-.PHONY: all kit synth synth-sky130 floorplan place cts groute route views signoff ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all kit synth synth-sky130 floorplan place cts groute route eco views signoff ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 all: views synth-sky130
 
 # STAMPS
@@ -85,14 +85,14 @@ $(RUN)/3_pdn.odb: $(RUN)/3_pdn.inputs
 floorplan: $(RUN)/3_pdn.odb
 
 # PLACEMENT
-GLOBAL_INPUTS = flow/place.tcl flow/scan_free.tcl flow/scan_chains.tcl $(FUNC_SDC) $(COMMON) $(RUN)/3_pdn.odb
+GLOBAL_INPUTS = flow/place.tcl flow/fences.tcl flow/layer_reserve.tcl flow/scan_free.tcl flow/scan_chains.tcl $(FUNC_SDC) $(COMMON) $(RUN)/3_pdn.odb
 $(RUN)/4_1_global.inputs: $(GLOBAL_INPUTS) FORCE
 	$(call stamp,$(GLOBAL_INPUTS))
 $(RUN)/4_1_global.odb: $(RUN)/4_1_global.inputs
 	$(FLOW_ENV) STEP=global $(OPENROAD) flow/place.tcl > $(RUN)/4_1_global.log 2>&1 \
 	  || { tail -20 $(RUN)/4_1_global.log; exit 1; }
 
-REPAIR_INPUTS = flow/place.tcl flow/fences.tcl flow/scan_free.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_1_global.odb
+REPAIR_INPUTS = flow/place.tcl flow/fences.tcl flow/buffer_chains.tcl flow/scan_free.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_1_global.odb
 $(RUN)/4_2_repair.inputs: $(REPAIR_INPUTS) FORCE
 	$(call stamp,$(REPAIR_INPUTS))
 $(RUN)/4_2_repair.odb: $(RUN)/4_2_repair.inputs
@@ -107,7 +107,7 @@ $(RUN)/4_place.odb: $(RUN)/4_place.inputs
 	  || { tail -20 $(RUN)/4_place.log; exit 1; }
 
 # CLOCK TREE
-TREE_INPUTS = flow/cts.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_place.odb
+TREE_INPUTS = flow/cts.tcl flow/fences.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_place.odb
 $(RUN)/5_1_tree.inputs: $(TREE_INPUTS) FORCE
 	$(call stamp,$(TREE_INPUTS))
 $(RUN)/5_1_tree.odb: $(RUN)/5_1_tree.inputs
@@ -119,7 +119,7 @@ $(RUN)/5_2_branch.inputs: $(BRANCH_INPUTS) FORCE
 $(RUN)/5_2_branch.odb: $(RUN)/5_2_branch.inputs
 	$(TREE_ENV) $(OPENROAD) flow/cts_macros.tcl > $(RUN)/5_2_branch.log 2>&1 || { tail -20 $(RUN)/5_2_branch.log; exit 1; }
 
-CTS_INPUTS = flow/cts_repair.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/5_2_branch.odb
+CTS_INPUTS = flow/cts_repair.tcl flow/buffer_chains.tcl flow/macro_lead.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/5_2_branch.odb
 $(RUN)/5_cts.inputs: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))
 $(RUN)/5_cts.odb: $(RUN)/5_cts.inputs
@@ -129,7 +129,7 @@ $(RUN)/5_cts.odb: $(RUN)/5_cts.inputs
 cts: $(RUN)/5_cts.odb
 
 # ROUTING
-GROUTE_INPUTS = flow/global_route.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/5_cts.odb
+GROUTE_INPUTS = flow/global_route.tcl flow/buffer_chains.tcl flow/layer_reserve.tcl flow/macro_lead.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/5_cts.odb
 $(RUN)/6_1_repaired.inputs: $(GROUTE_INPUTS) FORCE
 	$(call stamp,$(GROUTE_INPUTS))
 $(RUN)/6_1_repaired.odb: $(RUN)/6_1_repaired.inputs
@@ -144,7 +144,7 @@ $(RUN)/6_groute.odb: $(RUN)/6_groute.inputs
 
 groute: $(RUN)/6_groute.odb
 
-ROUTE_INPUTS = flow/route.tcl $(COMMON) $(RUN)/6_groute.odb
+ROUTE_INPUTS = flow/route.tcl flow/fences.tcl flow/marker_map.py $(COMMON) $(RUN)/6_groute.odb
 $(RUN)/7_route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(RUN)/7_route.odb: $(RUN)/7_route.inputs
@@ -153,19 +153,40 @@ $(RUN)/7_route.odb: $(RUN)/7_route.inputs
 
 route: $(RUN)/7_route.odb
 
+# ECO ON THE ROUTED DATABASE
+# Sizing, buffering and hold repair on extracted parasitics, with the
+# changed nets routed again. The stage copies the database when nothing is
+# left to repair.
+ECO_INPUTS = flow/eco.tcl flow/fences.tcl flow/buffer_chains.tcl flow/scan_free.tcl $(FUNC_SDC) $(COMMON) $(RUN)/7_route.odb
+$(RUN)/7_eco.inputs: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(RUN)/7_eco.odb: $(RUN)/7_eco.inputs
+	$(TREE_ENV) $(OPENROAD) flow/eco.tcl > $(RUN)/7_eco.log 2>&1 || { tail -20 $(RUN)/7_eco.log; exit 1; }
+	@grep -E '^ECO' $(RUN)/7_eco.log
+
+eco: $(RUN)/7_eco.odb
+
 # HAND-OFF VIEWS
-FINAL_INPUTS = flow/final.tcl flow/stream_gds.py $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) $(RUN)/7_route.odb
+FINAL_INPUTS = flow/final.tcl flow/check_lef.py flow/stream_gds.py $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) $(RUN)/7_eco.odb
 $(RUN)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 $(RUN)/final/hosta_sst.gds: $(RUN)/final.inputs
 	$(TREE_ENV) $(OPENROAD) flow/final.tcl > $(RUN)/8_final.log 2>&1 || { tail -20 $(RUN)/8_final.log; exit 1; }
-	@grep -E '^STREAM' $(RUN)/8_final.log
+	@grep -E '^(LEF|STREAM)' $(RUN)/8_final.log
 
-$(RUN)/final/hosta_sst_%.lib: $(RUN)/final/hosta_sst.gds flow/timing_model.tcl
+# Each corner's Liberty view in a session of its own, from the model SDC.
+MODEL_SDC := constraints/hosta_sst.model.sdc
+$(RUN)/final/hosta_sst_%.lib: $(RUN)/final/hosta_sst.gds flow/timing_model.tcl $(MODEL_SDC)
 	$(FLOW_ENV) MODEL_CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(RUN)/8_model_$*.log 2>&1 \
 	  || { tail -20 $(RUN)/8_model_$*.log; exit 1; }
 
-views: $(RUN)/final/hosta_sst.gds $(RUN)/final/hosta_sst_slow.lib $(RUN)/final/hosta_sst_typ.lib $(RUN)/final/hosta_sst_fast.lib
+views: $(RUN)/final/hosta_sst.gds $(RUN)/final/hosta_sst_slow.lib $(RUN)/final/hosta_sst_typ.lib $(RUN)/final/hosta_sst_fast.lib \
+  $(SKY)/synth.v
+
+# Arcs of each Liberty view against the routed block at the same corner.
+.PHONY: compare-models
+compare-models: views
+	bash scripts/compare_timing_model.sh $(RUN) $(KIT) $(RUN)/final/compare
 
 place: $(RUN)/4_place.odb
 	@grep -E '^TIMING' $(RUN)/4_place.log

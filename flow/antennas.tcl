@@ -135,9 +135,20 @@ foreach inst [$block getInsts] {
     puts $outline "macro [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
   }
 }
+set core [$block getCoreArea]
+puts $outline "core [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]"
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
-    puts $outline "region [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+    puts $outline "region [$region getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"} {
+        puts $outline "strap $net_name [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire xMax]] [ord::dbu_to_microns [$wire yMax]]"
+      }
+    }
   }
 }
 close $outline

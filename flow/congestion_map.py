@@ -20,11 +20,14 @@ layers = {
 indices = {name: layout.layer(number, 0) for name, (number, _, _) in layers.items()}
 
 # OUTLINE
-# One line a shape: kind llx lly urx ury, in microns
+# One line a shape: kind, an optional name, then llx lly urx ury in microns.
+# The core and the supply straps are not drawn here.
 with open(outline_file) as handle:
     for line in handle:
         kind, *box = line.split()
-        top.shapes(indices[kind]).insert(db.DBox(*map(float, box)))
+        if kind in ("core", "strap"):
+            continue
+        top.shapes(indices[kind]).insert(db.DBox(*map(float, box[-4:])))
 
 # OVERFLOW
 # Each entry of the report is one gcell and direction; overflow is summed

@@ -29,6 +29,41 @@ puts "CTS [llength $macro_pins] macro clock pins taken off clk_core"
 # a tree with non-default rules stops on ODB-0445.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+
+# FANOUT OF TREE BUFFERS
+# The builder left the root of the small clk_cfg tree with 16 loads in R08.
+# A tree net with more than 8 loads gets one buf_8 for each group of up to 8,
+# grouped from west to east, so every load behind it gains the same stage.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+  set groups [expr {([llength $sorted] + 7) / 8}]
+  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set pins [lmap member $members {set iterm [lindex $member 1]; sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex [[lindex $member 1] getAvgXY] 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex [[lindex $member 1] getAvgXY] 2}]] / [llength $members]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name [$net getName]_split$group -net_name [$net getName]_split${group}_net
+  }
+  puts "CTS [$net getName]: [llength $loads] loads split over $groups buffers"
+}
+adopt_new_cells seam
+legalize_new_cells
 
 write_db $run_dir/5_1_tree.odb

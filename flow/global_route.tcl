@@ -2,6 +2,7 @@ source flow/setup.tcl
 read_db $run_dir/5_cts.odb
 source $kit_dir/rc.tcl
 source flow/fences.tcl
+source flow/buffer_chains.tcl
 set block [ord::get_db_block]
 set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set ::clock_tree_built 1
@@ -9,18 +10,16 @@ read_sdc constraints/hosta_sst.func.sdc
 source flow/scan_free.tcl
 
 # GLOBAL ROUTE
-# Metal2 carries the pin access of every cell, so it keeps the largest
-# reserve for detailed routing.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+source flow/layer_reserve.tcl
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $run_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set timing_report $run_dir/groute_timing_before.rpt
 set timing_stage "global route before repair"
 source flow/report_timing.tcl
+
+# MACRO CLOCK OFFSET
+source flow/macro_lead.tcl
+tune_macro_leads 0.45 {estimate_parasitics -global_routing}
 
 # REPAIR ON ROUTE PARASITICS
 # Repair reads the first route's parasitics, and the nets that it adds or
@@ -33,6 +32,7 @@ detailed_placement
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 5000
+remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_new_cells seam
 legalize_new_cells

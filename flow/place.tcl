@@ -10,6 +10,7 @@ source $kit_dir/rc.tcl
 set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 source flow/fences.tcl
+source flow/buffer_chains.tcl
 
 # GLOBAL PLACEMENT
 # Tie cells on macro pins, some 400 along the pin edges of each seam channel,
@@ -21,6 +22,8 @@ source flow/fences.tcl
 # engine channels), and a target of 0.70 packed the inner end of the west
 # band to 65.6%. The density penalty grows by 1.02 a step, because the
 # default 1.05 diverged in the centre.
+# The routability mode reads the global router's layer reserves. On the R08
+# netlist it cut the overflow of global placement from 704 to 554.
 if {$step eq "global"} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -42,7 +45,8 @@ if {$step eq "global"} {
   foreach inst $held {
     $inst setPlacementStatus FIRM
   }
-  global_placement -density 0.66 -max_phi_coef 1.02
+  source flow/layer_reserve.tcl
+  global_placement -density 0.66 -max_phi_coef 1.02 -routability_driven
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -67,6 +71,7 @@ if {$step eq "repair"} {
   detailed_placement -max_displacement {600 400}
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.1 -max_passes 5000
+  remove_buffer_chains
   adopt_new_cells
   global_connect
   write_db $run_dir/4_2_repair.odb

@@ -1,19 +1,41 @@
 source flow/setup.tcl
 read_db $run_dir/6_groute.odb
 source $kit_dir/rc.tcl
+source flow/fences.tcl
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
 # Signals stay on Metal2 to Metal5, as in global routing. Metal1 carries the
-# rails and the cells' own pins. The router runs on 14 threads and stops
-# after its first pass. At 8 threads the first two passes took 45 minutes and
-# left about 23,000 markers, and each repair pass took about 16 minutes at 14
-# threads, so the markers of the first pass are kept and listed until the
-# routing congestion is reduced.
+# rails and the cells' own pins. The router runs to its end on a pinned
+# thread count, so that a rerun gives the same wires.
 set_thread_count 14
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $run_dir/7_route_drc.rpt -droute_end_iter 0 -verbose 1
+detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
 write_db $run_dir/7_1_droute.odb
+
+# ANTENNAS
+# Diodes go in where the routed wires still break the ratio, and the router
+# then repairs around them. The placer's error on diodes at seam bank 0 is
+# caught as in the antenna stage.
+proc marker_count {report} {
+  set channel [open $report]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+set antenna_round 0
+while {[check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
+  incr antenna_round
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
+    puts "ROUTE antenna repair stopped: $message"
+  }
+  adopt_new_cells seam
+  legalize_new_cells
+  detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
+}
+puts "ROUTE antenna repair rounds $antenna_round"
+puts "ROUTE markers [marker_count $run_dir/7_route_drc.rpt]"
 
 # FILL
 # Plain fill cells only, because the kit's decap cells break M1.b.
@@ -23,6 +45,6 @@ check_placement -verbose
 write_db $run_dir/7_route.odb
 
 # CHECKS
-# Antennas are reported here and not repaired, because each repair round
-# reruns the router.
 puts "ROUTE antenna violations [check_antennas -report_file $run_dir/antenna.rpt]"
+puts [exec $::env(PYTHON_EXE) flow/marker_map.py $run_dir/outline.txt $run_dir/7_route_drc.rpt \
+  $run_dir/markers.png $run_dir/markers.txt]

@@ -1,0 +1,138 @@
+source flow/setup.tcl
+read_db $run_dir/7_route.odb
+source $kit_dir/rc.tcl
+source flow/fences.tcl
+source flow/buffer_chains.tcl
+set block [ord::get_db_block]
+set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set ::clock_tree_built 1
+read_sdc constraints/hosta_sst.func.sdc
+source flow/scan_free.tcl
+
+# EXTRACTED PARASITICS
+# The kit's rules, as sign-off extracts them, for both corners.
+proc extract_both {spef} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_figures {stage} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  # Counted from the database, because the timer's own fanout count crashed
+  # on this design.
+  set fanout 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      incr fanout
+    }
+  }
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
+    $stage $setup $hold $slew $capacitance $fanout]
+  return [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
+}
+
+extract_both $run_dir/eco_before.spef
+set needed [eco_figures "routed"]
+
+# REPAIR ON THE ROUTED DATABASE
+# Cells that the repair leaves alone are locked, so that legalization moves
+# only new and resized cells. Every net whose pins change loses its wires
+# and is routed again, and the router then checks the whole block.
+if {$needed} {
+  # Every net's pins, and every cell's master and place, before the repair
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    return [lsort $pins]
+  }
+  set before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.02 -max_passes 2000
+  remove_buffer_chains
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend moved $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  adopt_new_cells seam
+  legalize_new_cells
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # A net is routed again when its pins, or the master or place of a cell on
+  # it, changed. Pin swaps and removed buffers change a net without adding a
+  # cell, and a wire left to them ended off its pins (DRT-1010).
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      lappend touched $net
+    }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO [llength $moved] new or resized cells, [llength $touched] nets routed again"
+  global_route -end_incremental
+  set_thread_count 14
+  detailed_route -output_drc $run_dir/7_eco_drc.rpt -verbose 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  extract_both $run_dir/eco_after.spef
+  eco_figures "after repair"
+}
+
+puts "ECO antenna violations [check_antennas -report_file $run_dir/eco_antenna.rpt]"
+write_db $run_dir/7_eco.odb
