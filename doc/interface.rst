@@ -6,7 +6,7 @@ Hosta-SST receives, for every swath of a wafer scan, the detector's label record
 Ports
 -----
 
-Every port is registered at the block edge. The one exception is ``m_axis_blob_tready``, which also drives the load enables of the output register slice.
+Every port is registered at the block edge. The one exception is ``m_axis_blob_tready``, which also drives the load enables of the output register slice and the pointers of the four-record FIFO behind it.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,7 @@ Targets
    * - Band throughput
      - 8 pixels per cycle
    * - Union service
-     - one union per 4 cycles, sustained
+     - one union per 4 cycles, sustained, for unions that link an older root under a newer root
 
 Units
 -----
@@ -116,7 +116,18 @@ A header is accepted only when every resolve that is due has ended. Because ``s_
 
 Records are written to the newer set's table entry and record in one cycle, without back-pressure. This is safe because a header waits for every union and walk to end, so no other access to the newer set is in flight while records arrive.
 
-Band beats go to the seam buffer with their row and word. Top band beats of a first swath are dropped. The input side requests the older resolve once the top band has been passed on and the union path is idle (seam buffer, comparator, queue, engine and merger). For a last swath it requests the newer resolve after the swath's last beat.
+Band beats go to the seam buffer with their row and word. Top band beats of a first swath are dropped.
+
+A resolve is requested only while no other resolve is requested or running, the union path is idle and no top beat waits in the band register. The older resolve is requested once the top band has been passed on. For a last swath the newer resolve is due after the swath's last beat, and it is requested only after the older resolve has ended, under the same conditions. The resolver checks the union path once more before its first read, so a walk never takes the engine's or the merger's ports from a union.
+
+The union path is idle when the comparator, the queue, the engine and the merger all report idle. The seam buffer hands a top beat to the comparator in the cycle in which it takes it, so it holds no beat of its own, and a beat that waits for it is still in the band register. Each unit forms its ``idle`` as follows:
+
+* Comparator: decoded from its two stage valid flags.
+* Union queue: registered from the next state of every stage, the entries and the output buffer.
+* Engine: decoded from both find states, the pending table writes, the merge request and the sweep.
+* Merger: decoded from its state, which returns to idle in the cycle after its record write.
+
+Every hand-off between these units clears the sender's flag at the same edge that sets the receiver's state, so at least one ``idle`` is low in every cycle in which a union is in flight.
 
 Seam buffer
 ~~~~~~~~~~~
@@ -133,16 +144,19 @@ Lane 3 *i* + *d* + 1 compares new pixel *i* with stored pixel column 8 *w* + *i*
 Union queue
 ~~~~~~~~~~~
 
-The queue holds ``UNION_QUEUE_DEPTH`` pairs in a circular buffer. The depth may be any value from 16 to 64, so the pointers wrap explicitly. A request equal to one of the last four pairs written by earlier beats is dropped. A blob lying along the seam otherwise gives the same pair on every beat and fills the queue. The filter is cleared at every accepted header and by reset, because labels are reused in every swath and a pair from the previous seam names different blobs.
+The queue holds ``UNION_QUEUE_DEPTH`` pairs in a circular buffer. The depth may be any value from 16 to 64, so the pointers wrap explicitly. A request equal to one of the last four pairs written by earlier beats is dropped. A blob lying along the seam otherwise gives the same pair on every beat and fills the queue. The filter is cleared at every accepted header and by reset, because labels are reused in every swath and a pair from the previous seam names different blobs. A header is accepted only while the union path is idle, also after an ``ORDER`` fault has cut a top band short. The held and counted stages are then empty, so the recent pairs are the only pairs of the old seam left, and the clear removes them.
 
-The queue is a pipeline of four register stages:
+The queue is a pipeline of five register stages:
 
-#. Held. The beat's survivor mask is formed against the held beat before it and a window of the last four pairs written before that one. This one-cycle loop holds only the suffix count of the held mask, the label compares and the survivor mask.
-#. Counted. The held beat's survivor count, its last four pairs and the compaction distance of every lane are registered. The window for the next beat is formed from them and the recent pairs.
-#. Pending. The survivors are compacted by a five-level shifter from the registered distances.
+#. Held. The beat's survivor mask is formed against three sets of earlier pairs: the held beat before it, the last four pairs of the counted beat, and the recent pairs, which are the last four written before the counted beat. Each set has its own label compares, and a pair of an earlier beat counts only while fewer than four pairs follow it. This one-cycle loop holds only the suffix count of the held mask, the label compares and the survivor mask.
+#. Counted. The held beat's survivor count, the pixels of its last four survivors and the compaction distance of every lane are registered. The labels of those four pairs are selected from the registered pixels, and together with the recent pairs they give the recent pairs that follow when the beat moves on.
+#. Routed. The compaction is a five-level shifter, one bit of the distance per level. Its moves (one bit per level and position) are worked out from the registered distances and registered with the beat's labels.
+#. Pending. The pairs pass through the shifter's muxes under the registered moves.
 #. Write. Each compacted slot goes to the entry at a running base pointer plus its slot number, wrapped explicitly. A slot is written when it is open and its entry is free. When the beat's requests outnumber the free entries, the first ones in lane order are written and the rest wait, and the comparator is held until the whole beat is in.
 
 The head pointer is one-hot, and a two-entry output buffer offers one pair a cycle to the engine, so that ``union_ready`` reaches only that buffer. ``idle`` is registered from the next state and is low while any request is in any stage.
+
+All stages move together on one registered flag, so each stage adds a cycle of latency between the comparator and the entries but takes nothing from the throughput.
 
 Equivalence engine
 ~~~~~~~~~~~~~~~~~~
@@ -175,7 +189,7 @@ A union of older label *a* and newer label *b* runs in these steps:
 
 Writes wait in a small in-flight table and leave it through port B, one a cycle in each table. The first reads of a union are compared with that table and wait while either start label has a write pending, because the macro gives undefined data for a read of an address written in the same cycle. A union also waits while the newer table holds three pending writes. Hop reads come at least two cycles after the start reads, by which time every write of the previous union has been issued, so every find sees every link made before it.
 
-A union whose labels are both roots in different tables takes seven cycles: read, capture, compare, link write with record reads, capture, combine and record write. The next union's first reads may go out in the cycle of the link write, and the merger then sets the pace, so such unions are served every four cycles.
+A union whose labels are both roots in different tables takes seven cycles: read, capture, compare, link write with record reads, capture, combine and record write. The next union's first reads may go out in the cycle of the link write, and the merger then sets the pace, so such unions are served every four cycles. The target of one union per four cycles applies to this mix. A union that links two newer roots (an older blob that bridges two newer ones) takes five cycles in the merger, so a run of them is served no faster than one every five cycles, and a union whose finds take hops takes longer. The queue absorbs such runs within a seam.
 
 After ``rst_core_n`` is released the engine writes every entry of both tables invalid through port B, one address a cycle in both tables at once. The union path reports busy until the sweep ends, so ``s_axis_pix_tready`` stays low.
 
@@ -209,7 +223,20 @@ Resolver
 
 A walk reads the entries of one table in address order, one a cycle, and writes each of them invalid. An entry that is valid and points at itself within its own set is a finished root. Its record is read from the merger, and the blob record is built with the region set from the entry, the reported region from the active ranks and the swath index of the set. The walk ends with a trailer that counts the records sent.
 
-The output slice is one register stage at the east edge. ``m_axis_blob_tready`` drives its load enable directly (load when the slice is empty or its record is taken), because a registered ready would send every record twice. The walk stops while the slice and the record behind it are both full.
+The entry and its record pass through these registers on their way out:
+
+#. Found. Every captured entry is registered with its record and a root flag. The root compare therefore ends at a flop, and every wide load behind it comes from that flag alone. The reported region is worked out from the found entry. The ranks hold still while a walk runs, because the next header waits for the walk.
+#. Output FIFO. A root found while the FIFO is empty and the slice can load goes straight to the slice. Otherwise it is written into a four-entry FIFO. The FIFO entry at the write pointer is written on every root, and only the pointers depend on ``m_axis_blob_tready``.
+#. Output slice. This is one register stage at the east edge. ``m_axis_blob_tready`` drives its load enable directly (load when the slice is empty or its record is taken), because a registered ready would send every record twice. The slice takes the swath index as it loads, so the FIFO does not hold it.
+
+A read is issued only while every read in flight, every root in the found register and every record in the FIFO and the slice still fit in the FIFO and the slice, which is five places. While the port takes a record every cycle, a root holds a place for four cycles between its read and the port, so five places let a walk read one entry a cycle while ``m_axis_blob_tready`` stays high, whether or not the entries are roots. A found entry that is not a root takes no place.
+
+The walk ends as follows:
+
+* The last read is at address 511.
+* The trailer is built once that read has passed the found register and the FIFO has a free entry. It enters the FIFO, or the slice when the FIFO is empty and the slice can load, like a record.
+* Its count is the number of roots found in the walk. Every root is sent ahead of the trailer, so the count equals the records sent. ``blob_sent`` pulses once for each record as it enters the slice.
+* ``resolve_busy`` stays high until the trailer has entered the slice and the FIFO is empty, and falls a cycle later. Every record in the FIFO therefore belongs to the walk in progress, and the next walk can issue its first read three cycles after ``resolve_busy`` falls.
 
 The engine and the merger give the resolver their read and write ports while a walk runs. The union path is idle then.
 
@@ -226,7 +253,7 @@ Each reset asserts asynchronously and is released through a two-flop synchronize
 Clock gating
 ~~~~~~~~~~~~
 
-The union queue's entries and its held, counted, recent and pending register groups, the comparator stages and the seam prefetch FIFO are clocked through ``sst_clock_gate``. Each gate's enable is the load condition of its register group, and ``scan_en`` is its test enable. No other clock is derived.
+The union queue's entries and its held, counted, recent, routed and pending register groups, the comparator stages and the seam prefetch FIFO are clocked through ``sst_clock_gate``. Each gate's enable is the load condition of its register group, and ``scan_en`` is its test enable. No other clock is derived.
 
 Interfaces between units
 ------------------------
@@ -248,7 +275,7 @@ Interfaces between units
      - ``beat_valid``, ``beat_ready``, ``new_pixels[127:0]``, ``stored_pixels[159:0]`` (stored pixel *k* at bits [16 *k* + 15 : 16 *k*], column 8 *w* - 1 + *k*)
    * - comparator
      - queue
-     - ``requests_valid``, ``requests_ready``, ``lane_valid[23:0]``, ``new_labels[71:0]``, ``stored_labels[89:0]`` (lane 3 *i* + *d* + 1 pairs new label *i* with stored label *i* + *d* + 1). Passing labels rather than pairs lets the filter compare a beat with the one being written in 164 9-bit compares instead of 576 18-bit ones
+     - ``requests_valid``, ``requests_ready``, ``lane_valid[23:0]``, ``new_labels[71:0]``, ``stored_labels[89:0]`` (lane 3 *i* + *d* + 1 pairs new label *i* with stored label *i* + *d* + 1). Passing labels rather than pairs lets the filter work in 9-bit label compares: 164 against the held beat (where whole pairs would take 576 18-bit compares), 72 against the last four pairs of the counted beat and 72 against the recent pairs
    * - input
      - queue
      - ``header_accept`` (filter clear)
@@ -293,7 +320,7 @@ The find loop is the tightest stage that cannot be split, because one hop is one
 
 The seam buffer's 128-bit read fans out to 24 lane compares. The prefetch FIFO and the comparator's first register stage break this into a capture cycle and a compare cycle.
 
-``m_axis_blob_tready`` has 3.9 ns inside the block (8.333 less 4.2 less 0.25) to reach the output slice's load enables.
+``m_axis_blob_tready`` has 3.9 ns inside the block (8.333 less 4.2 less 0.25) to reach the output slice's load enables and the output FIFO's pointers.
 
 Sizes
 -----
@@ -324,6 +351,8 @@ Power grid
 
 Power uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, which are the block's power pins. Each SRAM gets its own Metal5 straps: one pair over the ``VDD!`` band next to its pin edge, because most of its ``VDD!`` stripes reach only 39 to 47 um in from that edge, and more over the array, placed for its orientation. ``VDD!`` and ``VDDARRAY!`` connect to VDD and ``VSS!`` to VSS by name. TopMetal2 stays empty. Static IR drop must stay within 2% per rail, fed where an assumed chip TopMetal2 grid crosses our TopMetal1 straps.
 
+The rails reach the TopMetal1 straps through a via stack at every crossing, so each strap closes a column of Metal2 and Metal4 tracks every 37.8 um on average. The drop was 0.11% in R08, far inside the budget, so a sparser strap or via plan was considered to free those tracks. We kept the plan, because the router's markers of R08 show no cluster at the via columns: 1,860 of 22,924 markers lie within 1 um of a strap, which matches the 11% of the core that those bands cover. The markers cluster where the cell density is highest, in the centre column and the inner ends of the middle band.
+
 Clocks
 ------
 
@@ -331,9 +360,11 @@ Clocks
 
 The tree is built in two parts:
 
-* The register tree is OpenROAD's balanced tree over every flop and clock gate, with leaf clusters of at most 8 sinks because of the kit's fanout limit of 8. Its leaves use ``sg13g2_buf_4``, since ``sg13g2_buf_16`` leaves added about 50,000 um2 to the fenced regions.
+* The register tree is OpenROAD's balanced tree over every flop and clock gate, with leaf clusters of at most 8 sinks because of the kit's fanout limit of 8. Its leaves use ``sg13g2_buf_4``, since ``sg13g2_buf_16`` leaves added about 50,000 um2 to the fenced regions. Tree wires get a buffer every 200 um. With 100 um each level of the tree had two or three buffers in a row, and the deepest sinks had 16 stages. A tree net that is left with more than 8 loads is split over ``sg13g2_buf_8`` buffers of up to 8 loads each.
+
+The clock ports are taken to be driven by the last stage of the chip's clock tree, a ``sg13g2_buf_16`` next to the pin with a 0.1 ns input slew. The data ports keep ``sg13g2_buf_2``. With ``sg13g2_buf_2`` on the clock pin too, about 0.35 ns of every insertion figure was the port's own driver.
 * The macro branch starts at a ``sg13g2_buf_16`` under the clock pin and drives one ``sg13g2_buf_8`` for each macro pair, placed midway between the pair's clock pins in its channel. The macros' clock pins are taken off the register tree before it is built.
 
-The macros must be clocked 0.3 to 0.6 ns before the registers that capture their read data, so that the read path gains that time from the address path, which has some 5 ns to spare. The flow measures the lead of every macro against the mean arrival at its capture registers and puts delay cells (``sg13g2_dlygate4sd1_1``) ahead of a pair's buffer until the lead is at most 0.55 ns, which keeps a margin for the step to extracted wires. ``scripts/check_clocks.tcl`` holds the final layout to the window and to the insertion cap at every sink.
+The macros must be clocked 0.3 to 0.6 ns before the registers that capture their read data, so that the read path gains that time from the address path, which has some 5 ns to spare. The flow measures the lead of every macro against the mean arrival at its capture registers and puts delay cells (``sg13g2_dlygate4sd1_1``) ahead of a pair's buffer until the lead is at most 0.45 ns. This is done after the tree on placement estimates and again after global routing, because routed wires made the register tree about 0.3 ns later than the estimates in R08 while the short macro branch barely moved. ``scripts/check_clocks.tcl`` holds the final layout to the window and to the insertion cap at every sink.
 
 In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` high. Every flop is scan-replaced, with eight chains on ``clk_core`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``clk_cfg`` (``scan_cfg_in`` to ``scan_cfg_out``), stitched by placement. No chain ends on a synchronizer's first stage. The SRAMs' BIST pins are tied inactive in the wrappers, and ``A_DLY`` and ``B_DLY`` are tied to 1.

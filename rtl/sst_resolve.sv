@@ -24,7 +24,7 @@ module sst_resolve (
   output logic [127:0] m_axis_blob_tdata,   // blob record or trailer
   output logic         m_axis_blob_tlast,   // high on every trailer
   output logic         m_axis_blob_tvalid,  // record valid, low in reset
-  input  logic         m_axis_blob_tready,  // drives the output slice load enables directly
+  input  logic         m_axis_blob_tready,  // drives the output slice load enables and the buffer pointers directly
 
   output logic         blob_sent            // pulse per blob record entering the output slice
 );
@@ -38,12 +38,13 @@ module sst_resolve (
   } resolve_state_t;
 
   typedef struct packed {
-    logic [15:0] swath;
     logic [2:0]  reported;
     logic [63:0] record;
     logic [7:0]  region_set;
     logic [8:0]  label;             // root label, or blob count in a trailer
   } blob_t;
+
+  localparam int BUFFER_DEPTH = 4;
 
   // WALK CONTROL
   resolve_state_t state;
@@ -51,28 +52,28 @@ module sst_resolve (
   logic [8:0]     address;
   logic [8:0]     blob_count;
   logic           issue;
-  logic           held_valid;
-  logic           held_leaves;
   logic           trailer_load;
   logic           entry_valid;
   logic           entry_root;
   logic           found_root;
   logic           read_pending;
-  logic           skid_valid;
+  logic [2:0]     buffer_count;
+  logic           buffer_empty;
   logic           slice_valid;
 
-  // A read is issued only when every read in flight and every record held
-  // downstream still fits in the held entry and the two output registers, so
-  // no captured entry ever has to wait at the macro pins. A found entry counts
-  // only as a root, so that a walk without roots still reads every cycle.
+  // A read is issued only while every read in flight and every record held
+  // downstream still fit in the buffer and the slice, so that no captured
+  // entry ever has to wait. With five places a walk of roots reads every
+  // cycle while the port takes every record. A found entry counts only as a
+  // root.
   logic [1:0] in_flight;
-  logic [1:0] stored;
+  logic [2:0] stored;
   logic [2:0] committed;
 
   assign in_flight = {1'b0, read_pending} + {1'b0, entry_valid} + {1'b0, found_root};
-  assign stored = {1'b0, held_valid} + {1'b0, skid_valid} + {1'b0, slice_valid};
-  assign committed = {1'b0, in_flight} + {1'b0, stored};
-  assign issue = state == RESOLVE_WALK && committed <= 3'd2;
+  assign stored = buffer_count + {2'd0, slice_valid};
+  assign committed = {1'b0, in_flight} + stored;
+  assign issue = state == RESOLVE_WALK && committed <= 3'd4;
 
   assign resolve_busy = state != RESOLVE_IDLE;
   assign walk_active = state == RESOLVE_WALK;
@@ -108,7 +109,7 @@ module sst_resolve (
           end
         end
         default: begin
-          if (held_leaves) begin
+          if (buffer_empty) begin
             state <= RESOLVE_IDLE;
           end
         end
@@ -160,7 +161,7 @@ module sst_resolve (
 
   // FOUND ENTRY
   // Every entry and its record are registered once more with the root flag,
-  // so that the held entry's wide load comes from a flop and not from the
+  // so that the wide buffer and slice loads come from a flop and not from the
   // root compare.
   logic [8:0]  found_label;
   logic [7:0]  found_region_set;
@@ -219,97 +220,100 @@ module sst_resolve (
 
   assign unused_strictest = {strictest.present, strictest.rank};
 
-  // HELD ENTRY
-  logic        held_trailer;
-  logic [8:0]  held_label;
-  logic [7:0]  held_region_set;
-  logic [2:0]  held_reported;
-  logic [63:0] held_record;
+  // BLOB OR TRAILER
+  // The trailer is built while no root is found, so the found flag alone
+  // selects between them.
+  blob_t built;
+  logic  built_trailer;
 
-  assign held_leaves = held_valid && !skid_valid;
-  // The trailer waits for an empty held entry rather than one that is
-  // leaving, so that the held entry's load enable comes from flops alone.
-  assign trailer_load = state == RESOLVE_FINISH && !read_pending && !entry_valid && !found_root && !held_valid;
+  assign trailer_load = state == RESOLVE_FINISH && in_flight == 2'd0 && buffer_count != 3'(BUFFER_DEPTH);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else if (found_root || trailer_load) begin
-      held_valid <= 1'b1;
-    end else if (held_leaves) begin
-      held_valid <= 1'b0;
+  always_comb begin
+    built.reported = found_root ? strictest.code : 3'd0;
+    built.record = found_root ? found_record : 64'd0;
+    built.region_set = found_root ? found_region_set : 8'd0;
+    built.label = found_root ? found_label : blob_count;
+  end
+  assign built_trailer = !found_root;
+
+  // OUTPUT BUFFER
+  // A record goes straight to the slice when the buffer is empty and the
+  // slice loads, and into the buffer otherwise. The entry at the write pointer
+  // is written on every push, so that m_axis_blob_tready reaches only the
+  // slice load enables and the pointers, not the entries. A walk ends only
+  // once its trailer has left the buffer, so the buffer holds no swath index.
+  logic        push;
+  logic        bypass;
+  logic        pop;
+  logic        slice_load;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  blob_t       buffer [BUFFER_DEPTH];
+  logic        buffer_trailer [BUFFER_DEPTH];
+  blob_t       slice;
+
+  assign push = found_root || trailer_load;
+  assign buffer_empty = buffer_count == 3'd0;
+  assign slice_load = !slice_valid || m_axis_blob_tready;
+  assign bypass = buffer_empty && slice_load;
+  assign pop = !buffer_empty && slice_load;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      buffer[write_pointer] <= built;
+      buffer_trailer[write_pointer] <= built_trailer;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (found_root) begin
-      held_trailer <= 1'b0;
-      held_label <= found_label;
-      held_region_set <= found_region_set;
-      held_reported <= strictest.code;
-      held_record <= found_record;
-    end else if (trailer_load) begin
-      held_trailer <= 1'b1;
-      held_label <= blob_count;
-      held_region_set <= 8'd0;
-      held_reported <= 3'd0;
-      held_record <= 64'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      buffer_count <= 3'd0;
+    end else begin
+      if (push && !bypass) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      buffer_count <= buffer_count + {2'd0, push && !bypass} - {2'd0, pop};
     end
   end
 
   // OUTPUT SLICE
-  // The slice register drives the port, and the skid register behind it takes
-  // the held entry's record when the slice is not free. Both load enables come
-  // straight from m_axis_blob_tready.
-  blob_t built;
-  blob_t skid;
-  blob_t slice;
-  logic  skid_trailer;
-  logic  slice_load;
-  logic  slice_trailer;
+  logic        slice_fill;
+  logic        slice_trailer;
+  logic        next_trailer;
+  logic [15:0] slice_swath;
 
-  always_comb begin
-    built.swath = swath;
-    built.reported = held_reported;
-    built.record = held_record;
-    built.region_set = held_region_set;
-    built.label = held_label;
-  end
-  assign slice_load = !slice_valid || m_axis_blob_tready;
+  assign slice_fill = slice_load && (!buffer_empty || push);
+  assign next_trailer = buffer_empty ? built_trailer : buffer_trailer[read_pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_valid <= 1'b0;
       slice_trailer <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
       if (slice_load) begin
-        slice_valid <= skid_valid || held_leaves;
+        slice_valid <= !buffer_empty || push;
       end
-      if (slice_load && (skid_valid || held_leaves)) begin
-        slice_trailer <= skid_valid ? skid_trailer : held_trailer;
-      end
-      if (skid_valid) begin
-        skid_valid <= !slice_load;
-      end else begin
-        skid_valid <= held_leaves && !slice_load;
+      if (slice_fill) begin
+        slice_trailer <= next_trailer;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slice_load && (skid_valid || held_leaves)) begin
-      slice <= skid_valid ? skid : built;
-    end
-    if (held_leaves && !slice_load) begin
-      skid <= built;
-      skid_trailer <= held_trailer;
+    if (slice_fill) begin
+      slice <= buffer_empty ? built : buffer[read_pointer];
+      slice_swath <= swath;
     end
   end
 
   assign m_axis_blob_tvalid = slice_valid;
   assign m_axis_blob_tlast = slice_trailer;
-  assign m_axis_blob_tdata = {slice_trailer, 15'd0, slice.swath, 5'd0, slice.reported, slice.record[55:0],
+  assign m_axis_blob_tdata = {slice_trailer, 15'd0, slice_swath, 5'd0, slice.reported, slice.record[55:0],
                               slice.record[63:56], slice.region_set, 7'd0, slice.label};
 
   // EVENTS
@@ -317,7 +321,7 @@ module sst_resolve (
     if (!rst_n) begin
       blob_sent <= 1'b0;
     end else begin
-      blob_sent <= held_leaves && !held_trailer;
+      blob_sent <= slice_fill && !next_trailer;
     end
   end
 
