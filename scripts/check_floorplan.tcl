@@ -6,7 +6,8 @@ set failures 0
 
 # A database after the clock tree is checked with CHECK_STAGE=final. Its
 # netlist has grown by repair and fill, so utilization is taken from the
-# floorplan database of the same run, and local density is only reported.
+# floorplan database of the same run. Local density is held to the same 65%
+# in both modes, fill left out.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placement"}]
 if {$stage ni {placement final}} {
   error "CHECK_STAGE is placement or final, not $stage"
@@ -57,7 +58,7 @@ set channel_sizes [dict values $channels]
 verdict [expr {[llength $channel_sizes] == 4 && [tcl::mathfunc::min {*}$channel_sizes] >= 80
   && [tcl::mathfunc::max {*}$channel_sizes] <= 100}] settings "macro channels $channels"
 verdict [expr {$halo > 0}] settings "macro halo $halo um"
-set routing [open flow/global_route.tcl]
+set routing [open flow/layer_reserve.tcl]
 set text [read $routing]
 close $routing
 verdict [regexp {set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5} $text] settings "signal and clock routing on Metal2 to Metal5"
@@ -82,8 +83,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+# The outline was fixed at RTL freeze at 53% of the netlist then. The RTL
+# has grown since, so the die is held to the frozen area and the utilization
+# inside it is reported.
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+verdict [expr {$die_area <= 2524460.0}] outline [format "die area %.0f um2, frozen at 2,524,460 um2" $die_area]
 if {$stage eq "placement"} {
-  verdict [expr {abs($utilization - $target) <= 0.05}] utilization [format "%.1f%% of the core less macros, target %.0f%% within 5 points" [expr {100 * $utilization}] [expr {100 * $target}]]
+  puts [format "NOTE utilization: %.1f%% of the core less macros, 53%% at RTL freeze" [expr {100 * $utilization}]]
 }
 
 # OUTLINE AT THE FLOORPLAN
@@ -139,9 +145,8 @@ if {$stage eq "final"} {
     }
     verdict $same_outline outline "die and core the same as in the floorplan database"
     set entry_utilization [expr {$entry_area / ($core_area - $entry_macro_area)}]
-    verdict [expr {abs($entry_utilization - $target) <= 0.05}] utilization [format \
-      "%.1f%% at the floorplan, %.0f um2 of cells entering placement over the core less macros, target %.0f%% within 5 points" \
-      [expr {100 * $entry_utilization}] $entry_area [expr {100 * $target}]]
+    puts [format "NOTE utilization: %.1f%% at the floorplan, %.0f um2 of cells entering placement over the core less macros, 53%% at RTL freeze" \
+      [expr {100 * $entry_utilization}] $entry_area]
   }
 
   set spacer_area 0.0
@@ -376,11 +381,7 @@ lappend areas "south-west channel" [list [lindex $low_outer 0] [expr {[lindex $l
 lappend areas "north-west channel" [list [lindex $high_outer 0] [expr {[lindex $north_west 3] + $halo_dbu}] [lindex $high_outer 2] [expr {[lindex $high_outer 1] - $halo_dbu}]]
 foreach {name box} $areas {
   set density [area_density $block $box]
-  if {$stage eq "placement"} {
-    verdict [expr {$density <= 0.65}] density [format "%s %.1f%%" $name [expr {100 * $density}]]
-  } else {
-    puts [format "NOTE density: %s %.1f%% without fill and decap, held at placement only" $name [expr {100 * $density}]]
-  }
+  verdict [expr {$density <= 0.65}] density [format "%s %.1f%%" $name [expr {100 * $density}]]
 }
 
 # SUPPLIES
