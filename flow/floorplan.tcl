@@ -281,9 +281,9 @@ add_areas $groups
 # instead of climbing the core margin. The comparator and the union queue
 # take what the fences leave, which is the rest of the centre column and the
 # inner ends of both middle bands.
-# The sized fences are set at 60%, so that after the RTL grew past the
+# The sized fences are set at 64%, so that after the RTL grew past the
 # freeze the central cells still fit under 65% at global placement.
-set region_density 0.60
+set region_density 0.64
 
 proc channel_rows {box} {
   lassign $box llx lly urx ury
@@ -327,10 +327,14 @@ add_areas $groups
 set fenced_area 0.0
 set fenced_cells 0.0
 foreach {name box} $regions {
-  # Seam bank 0's capture logic fills a fifth of its channel, so that fence
-  # lets the central cells into its free rows from the channel mouth.
+  # Seam bank 0's capture logic fills a fifth of its channel, so it gets no
+  # fence, and the comparator's first stage shares the channel with it. An
+  # inclusive fence there still kept the central cells out (R10).
+  if {$name eq "bank0"} {
+    continue
+  }
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType [expr {$name eq "bank0" ? "INCLUSIVE" : "EXCLUSIVE"}]
+  $region setRegionType EXCLUSIVE
   lassign $box llx lly urx ury
   odb::dbBox_create $region [ord::microns_to_dbu $llx] [ord::microns_to_dbu $lly] \
     [ord::microns_to_dbu $urx] [ord::microns_to_dbu $ury]

@@ -18,7 +18,10 @@ set timing_stage "global route before repair"
 source flow/report_timing.tcl
 
 # MACRO CLOCK OFFSET
+# The legalizer is set up first, because a buffer inserted before it was
+# crashed it here (pointOffMacro, R10).
 source flow/macro_lead.tcl
+detailed_placement
 tune_macro_leads 0.45 {estimate_parasitics -global_routing}
 
 # REPAIR ON ROUTE PARASITICS

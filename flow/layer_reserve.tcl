@@ -5,10 +5,10 @@
 # 24,264 markers (R08). With 0.65 and 0.5 the R09 tree gave 46,863 after
 # 20 rounds of detours and a WNS of -31 ns, and the placement before it
 # 6,800. Reserves of 0.4, 0.25 and 0.1 gave 695 on the R09 tree, with the
-# overflow in one hot spot at the foot of the centre column. The reserves
-# below lie between, a little above those.
+# overflow in one hot spot at the foot of the centre column, and on the R10
+# tree 23 after 20 rounds, with -2.67 ns before repair.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1

@@ -22,8 +22,10 @@ source flow/buffer_chains.tcl
 # engine channels), and a target of 0.70 packed the inner end of the west
 # band to 65.6%. The density penalty grows by 1.02 a step, because the
 # default 1.05 diverged in the centre.
-# The routability mode reads the global router's layer reserves. On the R08
-# netlist it cut the overflow of global placement from 704 to 554.
+# The routability mode cut the global-route overflow of the R08 netlist from
+# 704 to 554, but on the grown netlist it packed the centre column and the
+# band inner ends to 68 to 69%, against 63% or less without it at a target
+# of 0.62.
 if {$step eq "global"} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -45,8 +47,7 @@ if {$step eq "global"} {
   foreach inst $held {
     $inst setPlacementStatus FIRM
   }
-  source flow/layer_reserve.tcl
-  global_placement -density 0.66 -max_phi_coef 1.02 -routability_driven
+  global_placement -density 0.62 -max_phi_coef 1.02
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
