@@ -1,7 +1,7 @@
 Hosta-SST design review
 =======================
 
-The plan was reviewed before any design work, against the requirements only. Each finding below was worked through with a concrete case, and the plan was changed where the case held. A second reading of the plan later added DR-15 to DR-19. No requirement was eased.
+The plan was reviewed before any design work, against the requirements only. Each finding below was worked through with a concrete case, and the plan was changed where the case held. A second reading of the plan later added DR-15 to DR-19. After the RTL freeze the union queue and the resolver gained pipeline stages, and the changed specification was reviewed the same way, against the requirements only, which added DR-20 to DR-28. No requirement was eased.
 
 The last column names the testbench run (``+test=NAME`` of ``tb/hosta_sst_tb.sv``) or the run record that covers the finding. Rows marked *open* are not yet shown by a run.
 
@@ -109,3 +109,48 @@ The last column names the testbench run (``+test=NAME`` of ``tb/hosta_sst_tb.sv`
      - serious
      - rows counted from the first row of the scan, 12 bits each (a scan spans at most 4,096 rows), with a 10-bit saturating count and an 8-bit peak
      - model and run ``seams`` (a blob across a seam has the scan-wide box)
+   * - DR-20
+     - a last swath ends with some hundred cycles of unions queued, and its newer resolve, requested after the last bottom beat, walks the newer table while queued unions still need its entries
+     - serious
+     - none needed in the RTL, which requests a resolve only while ``unions_idle`` holds and no top beat waits, and starts the newer resolve only after the older one ends; the specification now states both conditions
+     - run ``last_backlog`` (a last swath ending on a long union backlog, every record against the model)
+   * - DR-21
+     - with the found stage a record holds one of three places (held, skid, slice) for six cycles, so a walk of roots sends 0.50 records a cycle against the stated one a cycle (0.60 before the stage)
+     - serious
+     - the held entry and skid register became a four-entry FIFO between the found register and the output slice, five places in all; 0.992 roots a cycle in a standalone run of the resolver
+     - the walk-rate check of run ``last_backlog``
+   * - DR-22
+     - a union that links two newer roots (an older blob bridging newer blobs) takes five cycles in the merger, so one union per four cycles holds only for an older root linked under a newer one
+     - minor
+     - the specification states the four-cycle figure for that kind and five cycles for a newer-newer link
+     - ``union_interval`` 4.000 from ``workload``, which raises root-root unions only; the newer-newer rate is not measured
+   * - DR-23
+     - gated groups of 300 to 456 flops behind one clock gate sit a gate and two buffer stages below the tree's 2.2 ns, near the 2.7 ns cap before routing adds its share
+     - minor
+     - tree wires buffered every 200 um instead of 100, which took the latest sink from 2.69 ns (R08) to 2.03 ns at placement (R09); ``scripts/check_clocks.tcl`` measures every sink, gated ones included
+     - ``scripts/check_clocks.tcl`` on the final layout of each run
+   * - DR-24
+     - ``unions_idle`` could be high for a cycle with a union in flight if a unit's idle were formed from its current state
+     - minor
+     - none needed: every hand-off sets the receiver's state on the edge that clears the sender's; the specification now says how each unit forms its idle
+     - runs ``unions``, ``random_a`` and ``random_b`` against the model
+   * - DR-25
+     - after a top band cut short by an ``ORDER`` fault a header could clear the recent pairs while older stages still hold pairs of the old seam
+     - minor
+     - none needed: a header is accepted only with ``unions_idle``, so the held and counted stages are empty; the rule is now stated
+     - run ``errors``
+   * - DR-26
+     - the end of a walk (where the trailer goes, what the count counts, when the next walk may read) was not stated
+     - minor
+     - stated as built: the count is the roots found, the trailer enters the FIFO or slice after the last read, and the next walk reads three cycles after ``resolve_busy`` falls
+     - runs ``workload`` and ``seams`` (trailer counts against the model)
+   * - DR-27
+     - delay cells added until the macro lead is at most 0.45 ns can take it under 0.3 ns when one cell adds more than 0.15 ns (one pair read 0.27 ns in R09)
+     - minor
+     - a step that would take the smallest lead under 0.32 ns uses a buffer of a third of the delay, or nothing
+     - ``scripts/check_clocks.tcl`` (every macro against 0.3 to 0.6 ns)
+   * - DR-28
+     - the interface table still gave 164 filter compares against the beat being written
+     - minor
+     - corrected to 164 against the held beat, 72 against the counted beat's last four pairs and 72 against the recent pairs
+     - none needed (text)

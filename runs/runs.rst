@@ -96,3 +96,23 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 5,061 (deck), 13,812 router markers
      - 544,200 at the floorplan (53.0%), 61.6% after the tree and repair
      - r07-clock-tree
+   * - R09
+     - de89a5e RTL, flow of 2b0ab46 (run again from placement as R09b after a script edit broke the tree stage)
+     - global route, stopped
+     - +0.080 placed, +0.108 after the tree, -31.038 routed before repair
+     - 0 placed, 0 after the tree, -3068.1 routed before repair
+     - not recorded
+     - 46,863 (reserves 0.65, 0.5, 0.15)
+     - not run
+     - 601,963 at the floorplan (58.6%)
+     - r09-congestion
+   * - R10
+     - flow of 592de0f
+     - global route, crashed in the macro lead tuning
+     - +0.040 placed, -0.218 after the tree, -9.802 routed before repair
+     - 0 placed, -1.3 after the tree, -221.8 routed before repair
+     - not recorded
+     - 1,351 (reserves 0.45, 0.3, 0.15)
+     - not run
+     - 601,963 at the floorplan (58.6%)
+     - r09-congestion
