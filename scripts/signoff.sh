@@ -42,9 +42,12 @@ step signoff_sky130 signoff run signoff/hosta_sst_sky130.toml --only lock,design
 step scan tests/scan/run.sh $run/final/hosta_sst.v $out/scan
 step scan_bad tests/cases/break_scan_chain.sh $run/final/hosta_sst.v $out/scan_bad
 step xprop tests/xprop/run.sh $run/final/hosta_sst.v $out/xprop
-step clocks openroad_check scripts/check_clocks.tcl CHECK_DB=$run/final/hosta_sst.odb CHECK_SPEF=$run/final/hosta_sst.spef \
+step clocks openroad_check scripts/check_clocks.tcl CHECK_DB=$run/final/hosta_sst.odb CHECK_SPEF=$run/final/hosta_sst_slow.spef \
   CLOCK_REPORT=$out/clocks.rpt
 step floorplan openroad_check scripts/check_floorplan.tcl CHECK_DB=$run/final/hosta_sst.odb CHECK_STAGE=final
+
+# TIMING VIEWS AGAINST THE BLOCK
+step models bash scripts/compare_timing_model.sh $run build/ihp $run/final/compare
 
 # BAD INPUTS
 # Each own check must reject a broken copy of the final layout.
