@@ -60,8 +60,8 @@
       "+test=errors",
       "+test=registers",
       "+test=seams",
-      "+test=unions",
-      "+test=holdoff",
+      "+test=unions +then=walk_rate",
+      "+test=holdoff +then=last_backlog",
       "+test=random_a",
       "+test=random_b",
       "+test=pairs"

@@ -113,12 +113,12 @@ The last column names the testbench run (``+test=NAME`` of ``tb/hosta_sst_tb.sv`
      - a last swath ends with some hundred cycles of unions queued, and its newer resolve, requested after the last bottom beat, walks the newer table while queued unions still need its entries
      - serious
      - none needed in the RTL, which requests a resolve only while ``unions_idle`` holds and no top beat waits, and starts the newer resolve only after the older one ends; the specification now states both conditions
-     - run ``last_backlog`` (a last swath ending on a long union backlog, every record against the model)
+     - case ``last_backlog`` in run ``holdoff`` (last swaths ending on backlogs of 36 to 105 unions, no record of the seam out before the queue empties, every record against the model)
    * - DR-21
      - with the found stage a record holds one of three places (held, skid, slice) for six cycles, so a walk of roots sends 0.50 records a cycle against the stated one a cycle (0.60 before the stage)
      - serious
      - the held entry and skid register became a four-entry FIFO between the found register and the output slice, five places in all; 0.992 roots a cycle in a standalone run of the resolver
-     - the walk-rate check of run ``last_backlog``
+     - case ``walk_rate`` in run ``unions`` (511 roots sent in 510 cycles with ready high), and the bench's walk-rate rule on every record of every run
    * - DR-22
      - a union that links two newer roots (an older blob bridging newer blobs) takes five cycles in the merger, so one union per four cycles holds only for an older root linked under a newer one
      - minor

@@ -8,7 +8,7 @@ The model checks itself on the image cases: its blobs equal the 8-connected comp
 Runs
 ----
 
-Each run is one ``+test=NAME`` of the bench. The twelve runs together simulate about 213,000 cycles of ``clk_core``, which takes under 2 s of CPU time in Verilator once the bench is built.
+Each run is one ``+test=NAME`` of the bench. signoff takes at most twelve runs, so a run may name a second case with ``+then=NAME``, which starts after a reset of the core alone. The twelve runs hold fourteen cases and together simulate about 226,000 cycles of ``clk_core``, which takes about 2 s of CPU time in Verilator once the bench is built.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +37,10 @@ Each run is one ``+test=NAME`` of the bench. The twelve runs together simulate a
      - random scans against the model
    * - ``pairs``
      - duplicate removal and the recent-pair filter, lane by lane, with ``UNION_COUNT`` read after every seam (see below)
+   * - ``last_backlog`` (after ``holdoff``)
+     - last swaths whose top band leaves 200 to 500 cycles of unions after a short bottom band (see below); a last beat that meets an older walk held by the output; the same backlog under back-pressure and input gaps
+   * - ``walk_rate`` (after ``unions``)
+     - walks over a table of 511 roots and over two full tables with joined and missing labels, ready held high, timed by the walk-rate rule (see below)
 
 Every case ends with exact reads of ``UNION_COUNT``, ``BLOB_COUNT``, ``SWATH_COUNT`` and ``ERROR``.
 
@@ -48,6 +52,10 @@ The ``pairs`` run uses a region matrix that blocks older region 0 with newer reg
 * Each of the last four pairs written is repeated at every lane, after zero to three newer pairs, with the four pairs written in one beat or over two. The repeated pair has all bits high or each bit low once. Some repeats come after four newer pairs and must be written.
 
 One-bit and duplicate beats sit on every other word, so that no two of them share a stored pixel, and the generator checks that each top beat writes exactly the pairs it was built for.
+
+The ``last_backlog`` seams are runs of labelled columns, one label a pixel, that face each other across the seam, so a run of *n* columns raises 3 *n* - 2 requests and ends as one blob. The last column holds a pair of its own, so that the seam's last request always joins two blobs. In the three scans with ready held high, no record of the last seam's walks may be out right after the last beat, and ``STATUS`` must show ``UNIONS`` high and ``RESOLVE`` low. Every record is then checked against the model. A model that leaves out only the seam's last union before the walks gives a different record in each of the four backlog scans, and the bench stops at that record.
+
+Every run also checks the walk rate. While ``m_axis_blob_tready`` has been high since the previous trailer, a walk reads one entry a cycle, so a blob record must follow the one before it by at most as many cycles as their root labels differ. The first record of a walk is not checked. In ``walk_rate`` each window must have timed the records that the model expects, so the rule cannot pass idle. The table of 511 roots sends its records in consecutive cycles (510 spacings in 510 cycles), and the other cases time about 1,840 more records where they hold ready high. The rule failed, naming the record pair, in two altered copies of the bench: one that toggled ready at random without telling the rule, and one with the allowance a cycle shorter.
 
 Figures
 -------
@@ -65,8 +73,47 @@ signoff draws 30 mutants over all modules and 20 in control logic. We ran ``sign
 
 The survivors, each with the reason no run catches it:
 
-* The clock gate of one union queue entry with its clock inverted. The entry then loads on the falling edge, with the same enable and data that it would take at the next rising edge. Its valid bit still changes on the rising edge, so nothing reads the entry in between and no port shows the difference.
+* The clock gate of one union queue entry with its clock inverted. No input sequence shows it at the block's ports while ``scan_en`` is low, as argued below.
 * In control logic: a read enable of one seam macro stuck high, the comparator's first valid flag without its reset, and the engine's hop limit (``LOOP``). The flag is cleared by the clock while the reset is held, and no legal stream reaches the hop limit after the sweep. We have not traced why the extra seam reads never reach a port.
+
+Entry clock gate mutant
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant feeds the inverted ``clk`` to the gate cell of entry 6. The cell's latch then opens while ``clk`` is high, and the gated clock rises at the falling edge. The entry's enable (``entry_write``) and data (``entry_input``) come from flops clocked on the rising edge, so the entry loads half a cycle early, with the enable and data that the original takes at the next rising edge. Only a flop that samples the entry at that rising edge can see the difference:
+
+* An entry is written only while its valid bit is low, and the queue reads only while the head entry is valid. The written entry is never read in the same cycle.
+* The output buffer loads the head entry even when it does not read, into ``output_pair`` while ``union_valid`` is low and into ``spare_pair`` while ``spare_valid`` is low. If the queue was empty and the written entry is the head, the queue's ``union_older`` and ``union_newer`` differ for one cycle, with ``union_valid`` low. Both registers are loaded again before their valid flag rises.
+* The engine takes a pair only when ``union_valid`` and ``union_ready`` are both high. Its ready compares the offered pair with its pending writes, so it can differ while ``union_valid`` is low, but the queue reads ``union_ready`` only together with ``union_valid``.
+
+With ``scan_en`` high the gate is open in every cycle, and the entry loads on every falling edge. This can change the ports, but ``scan_en`` is held low in functional operation, and signoff holds it at 0 for the RTL. The formal check below does not cover this case, because a bounded check with ``scan_en`` free reached only 13 half periods in 20 minutes. No bench run can therefore catch the mutant. signoff's own proof on the whole block does not settle it, so it stays a survivor in the count.
+
+We check this argument on the union queue alone with ``tests/queue_gate/run.sh OUT_DIR`` (Yosys with the slang frontend, then ABC, about 30 minutes on one thread). It runs two copies of ``sst_union_queue`` at the depth of the top (16), the original and a copy with the mutated gate, on one input stream from reset. Every solver step is half a period of ``clk``, and every input may change in every step. The gate cell is modelled by its function, and the script first compares that model with the kit's own cell model in Icarus over 20,000 random steps. Both copies share ``union_ready``, which is sound by the last point above. The tasks are listed below. The entry-6 tasks use the drawn mutant. The two tasks that must fail use entry 0, so that the trace stays short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Check
+     - Expected
+     - Result
+   * - ``prove``
+     - ``requests_ready``, ``union_valid`` and ``idle`` equal in every half period, and the pair equal while ``union_valid`` is high. Unbounded, by signal correspondence (``scorr``) and induction (``dprove``), with three lemmas on the mutated entry and the spare register, and with the head rule assumed
+     - proved
+     - proved (``Networks are equivalent``, 88 s)
+   * - ``head``
+     - the head rule on the original queue alone: no read while entry 6 is the head and invalid. The survivor mask is cut to a free input, which only adds behaviour. Bounded model check from reset, up to 60 half periods or 20 minutes
+     - no failure
+     - no failure in 25 half periods (12 cycles), then the 20-minute limit
+   * - ``every_port``
+     - as ``prove``, with the pair compared in every half period
+     - fails
+     - fails at half period 11, on ``union_older`` and ``union_newer`` only
+   * - ``enable_high``
+     - the entry's gate enable stuck high in place of the inverted clock
+     - fails
+     - fails at half period 77
+
+The proof rests on the head rule, and the head rule is checked only to the bound above. Twelve cycles do not take the head once round the 16 entries. An unbounded run of ABC's ``pdr`` on the rule, for all 16 entries, did not finish in 15 minutes. The mutant therefore stays listed as a survivor. By the argument above, a port can show it only if the queue reads an empty head entry, which would be a fault of the original queue as well, because the queue would then offer a stale pair.
 
 Netlist runs
 ------------

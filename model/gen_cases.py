@@ -23,6 +23,7 @@ OP_WAIT_OUTPUT = 0x20
 OP_WAIT_CYCLES = 0x21
 OP_HEADER_GATE = 0x22
 OP_OUTPUT_BY = 0x23           # at least this many records taken by now
+OP_OUTPUT_AT_MOST = 0x24      # at most this many records taken by now
 OP_OUT_MODE = 0x30
 OP_OUT_HOLD = 0x31
 OP_IN_GAPS = 0x32
@@ -35,6 +36,8 @@ OP_MEASURE_START = 0x50
 OP_MEASURE_STOP = 0x51
 OP_STALL_START = 0x53
 OP_STALL_CHECK = 0x54
+OP_WALK_WINDOW_START = 0x57
+OP_WALK_WINDOW_STOP = 0x58    # at least this many records checked against the walk rate
 OP_END = 0x7F
 
 OUT_READY = 0
@@ -1584,6 +1587,173 @@ def case_random(name, seed, swath_total):
     return case
 
 
+# LAST SWATH BACKLOG
+def joined_scan(rng, first_index, widths, run_length, alone_every=5):
+    """A scan whose seams are runs of labelled columns, one label a pixel, facing each other.
+
+    Every new pixel of a run joins up to three stored pixels of the facing run, so a run
+    of n columns raises 3n - 2 requests and ends as one blob of 2n labels, through links
+    of older roots under newer ones and of newer roots under each other. One run in
+    alone_every lies on the older side alone and stays a finished blob of the older swath.
+    The last column holds a pair of its own.
+    """
+    swaths = []
+    for number, width in enumerate(widths):
+        swaths.append(Swath(first_index + number, width, number == 0, number == len(widths) - 1))
+    pools = [iter(rng.sample(range(1, 512), 511)) for _ in swaths]
+    for number in range(len(swaths) - 1):
+        older = swaths[number]
+        newer = swaths[number + 1]
+        columns = 8 * min(older.width, newer.width)
+        for row in range(2):
+            for run, start in enumerate(range(0, columns, run_length + 1)):
+                joined = run % alone_every != alone_every - 1
+                for column in range(start, min(start + run_length, columns)):
+                    put(older.bottom, row, column, next(pools[number]), rng.randrange(8))
+                    if joined:
+                        put(newer.top, row, column, next(pools[number + 1]), rng.randrange(8))
+
+        # The seam's last request joins a lone pair, so that no walk may start before it.
+        edge = columns - 1
+        older.bottom[1][edge - 1] = 0
+        newer.top[1][edge - 1] = 0
+        put(older.bottom, 1, edge, next(pools[number]), rng.randrange(8))
+        put(newer.top, 1, edge, next(pools[number + 1]), rng.randrange(8))
+    last = swaths[-1]
+    for column in range(0, 8 * last.width, 3):
+        put(last.bottom, column % 2, column, next(pools[-1]), rng.randrange(8))
+    for swath in swaths:
+        swath.ensure_records(rng)
+        rng.shuffle(swath.records)
+    return swaths
+
+
+def send_backlog(case, swaths):
+    """Send a scan and check, after the last beat, that its last seam's unions still run."""
+    for swath in swaths[:-1]:
+        case.send(swath)
+    before = len(case.model.outputs)
+    requests = case.model.union_count
+    case.send(swaths[-1])
+    assert case.model.union_count - requests >= 30
+    case.op(OP_OUTPUT_AT_MOST, before)
+    case.read_masked(m.STATUS, m.STATUS_UNIONS, m.STATUS_UNIONS | m.STATUS_RESOLVE, sync=False)
+    case.quiet()
+
+
+def case_last_backlog():
+    case = Case("last_backlog", 1313)
+    rng = case.rng
+
+    # The last swath's top band leaves a union backlog that outlasts its short bottom
+    # band, so both walks wait for it, and an early walk would send unmerged blobs
+    send_backlog(case, joined_scan(rng, 0xA00, [4, 4], 4))
+    send_backlog(case, joined_scan(rng, 0xA10, [6, 2, 2], 7))
+    send_backlog(case, joined_scan(rng, 0xA20, [3, 1], 7, alone_every=2))
+
+    # The older walk is held by the output when the last beat arrives, so the
+    # newer walk must wait for it with the union path idle
+    older = Swath(0xA30, 8, first=True)
+    newer = Swath(0xA31, 2, last=True)
+    for column in range(1, 64, 2):
+        put(older.bottom, column % 2, column, column + 100, column % 8)
+    put(newer.top, 1, 3, 7, 3)
+    put(newer.bottom, 0, 5, 9, 4)
+    older.ensure_records(rng)
+    newer.ensure_records(rng)
+    case.send(older)
+    case.op(OP_OUT_HOLD, 300)
+    case.send(newer)
+    case.wait(60)
+    case.read_masked(m.STATUS, m.STATUS_RESOLVE, m.STATUS_UNIONS | m.STATUS_RESOLVE, sync=False)
+    case.quiet()
+
+    # The same backlog under output back-pressure and input gaps, with new ranks
+    commit(case, rank=random_ranks(rng))
+    case.out_mode(True, 60)
+    case.in_gaps(40)
+    for swath in joined_scan(rng, 0xA40, [3, 3, 3], 5):
+        case.send(swath)
+    case.quiet()
+    case.read_all()
+    case.finish()
+    return case
+
+
+# WALK RATE
+def fill_table(rng, swath, missing=()):
+    """Give every label of 1 to 511 a record, except those in missing."""
+    present = {label for label, _, _ in swath.records}
+    for label in range(1, 512):
+        if label not in present and label not in missing:
+            first_column = rng.randrange(8 * swath.width)
+            first_row = rng.randrange(4000)
+            swath.add_record(label, rng.randrange(1, 256), rng.randrange(256),
+                             (first_column, min(2047, first_column + rng.randrange(30))),
+                             (first_row, first_row + rng.randrange(30)), rng.randrange(1, 1024))
+    rng.shuffle(swath.records)
+
+
+def walk_gaps(outputs):
+    """Blob records that follow another blob record of the same walk."""
+    gaps = 0
+    run = 0
+    for last, _ in outputs:
+        if last:
+            gaps += max(0, run - 1)
+            run = 0
+        else:
+            run += 1
+    return gaps
+
+
+def case_walk_rate():
+    case = Case("walk_rate", 1414)
+    rng = case.rng
+    commit(case, rank=random_ranks(rng))
+
+    # A table of 511 roots: the walk sends one record a cycle
+    case.op(OP_WALK_WINDOW_START)
+    swath = Swath(0xB00, 1, first=True, last=True)
+    fill_table(rng, swath)
+    start = len(case.model.outputs)
+    case.send(swath)
+    case.quiet()
+    case.op(OP_WALK_WINDOW_STOP, walk_gaps(case.model.outputs[start:]))
+
+    # Full tables with some labels joined across the seam, some newer roots linked
+    # under others, and some labels without a record
+    for first_index, hold in ((0xB10, 0), (0xB20, 150)):
+        older = Swath(first_index, 16, first=True)
+        newer = Swath(first_index + 1, 16, last=True)
+        for column in range(0, 128, 4):
+            put(older.bottom, 0, column, rng.randrange(1, 512), rng.randrange(8))
+            put(newer.top, 0, column + 1, rng.randrange(1, 512), rng.randrange(8))
+            if column % 12 == 4:
+                put(newer.top, 0, column - 1, rng.randrange(1, 512), rng.randrange(8))
+        older.ensure_records(rng)
+        newer.ensure_records(rng)
+        used = {label for label, _, _ in newer.records}
+        fill_table(rng, older)
+        fill_table(rng, newer, missing=set(rng.sample(sorted(set(range(1, 512)) - used), 40)))
+        case.quiet()
+        case.send(older)
+        if hold:
+            # The older walk starts against a held output, so only the newer walk is timed.
+            case.op(OP_OUT_HOLD, hold)
+        case.op(OP_WALK_WINDOW_START)
+        start = len(case.model.outputs)
+        case.send(newer)
+        case.quiet()
+        outputs = case.model.outputs[start:]
+        if hold:
+            outputs = outputs[next(i for i, (last, _) in enumerate(outputs) if last) + 1:]
+        case.op(OP_WALK_WINDOW_STOP, walk_gaps(outputs))
+    case.read_all()
+    case.finish()
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -1598,6 +1768,8 @@ def all_cases():
         case_random("random_a", 1111, 14),
         case_random("random_b", 2222, 14),
         case_pairs(),
+        case_last_backlog(),
+        case_walk_rate(),
     ]
 
 

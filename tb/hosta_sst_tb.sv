@@ -14,6 +14,7 @@ module hosta_sst_tb;
   localparam logic [7:0] OP_WAIT_CYCLES       = 8'h21;
   localparam logic [7:0] OP_HEADER_GATE       = 8'h22;
   localparam logic [7:0] OP_OUTPUT_BY         = 8'h23;
+  localparam logic [7:0] OP_OUTPUT_AT_MOST    = 8'h24;
   localparam logic [7:0] OP_OUT_MODE          = 8'h30;
   localparam logic [7:0] OP_OUT_HOLD          = 8'h31;
   localparam logic [7:0] OP_IN_GAPS           = 8'h32;
@@ -26,6 +27,8 @@ module hosta_sst_tb;
   localparam logic [7:0] OP_MEASURE_STOP      = 8'h51;
   localparam logic [7:0] OP_STALL_START       = 8'h53;
   localparam logic [7:0] OP_STALL_CHECK       = 8'h54;
+  localparam logic [7:0] OP_WALK_WINDOW_START = 8'h57;
+  localparam logic [7:0] OP_WALK_WINDOW_STOP  = 8'h58;
   localparam logic [7:0] OP_END               = 8'h7F;
 
   localparam int STIM_DEPTH = 32768;
@@ -35,6 +38,7 @@ module hosta_sst_tb;
   localparam int SLICE_SLACK = 3;              // records that may sit in the output slice
   localparam int CFG_TIMEOUT = 400;            // clk_cfg cycles for one handshake phase
   localparam int STALL_TIMEOUT = 40000;
+  localparam int CHAIN_RESET_CYCLES = 20;      // rst_core_n low between chained cases
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam real CFG_PERIOD_NS = 25.0;
 
@@ -98,6 +102,7 @@ module hosta_sst_tb;
 
   // CASE DATA
   string test_name = "";
+  string next_name = "";
   logic [151:0] stim [STIM_DEPTH];
   logic [128:0] expected [EXPECT_DEPTH];
   int expected_total = 0;
@@ -136,6 +141,13 @@ module hosta_sst_tb;
   longint union_window_first = 0;
   longint union_window_last = 0;
   longint unions_per_beat = 0;
+  logic walk_clean = 1'b1;                     // ready held high since the last trailer was taken
+  logic walk_open = 1'b0;                      // a blob record of this walk has been taken
+  logic [8:0] walk_label = '0;
+  longint walk_cycle = 0;
+  longint walk_gaps = 0;
+  longint walk_entries = 0;
+  longint walk_cycles = 0;
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s at core cycle %0d (%0t)", test_name, message, cycle, $realtime);
@@ -160,6 +172,34 @@ module hosta_sst_tb;
       fail("watchdog");
     end
   end
+
+  // WALK RATE
+  // A walk reads one entry a cycle while ready stays high, so with ready held high since
+  // the previous trailer, a record may follow the one before by at most as many cycles
+  // as their root labels are apart. The first record of a walk has no reference.
+  task automatic check_walk_rate();
+    longint gap;
+    longint entries;
+    if (m_axis_blob_tlast) begin
+      walk_clean = 1'b1;
+      walk_open = 1'b0;
+      return;
+    end
+    if (walk_clean && walk_open) begin
+      gap = cycle - walk_cycle;
+      entries = longint'(m_axis_blob_tdata[8:0]) - longint'(walk_label);
+      if (gap > entries) begin
+        fail($sformatf("blob %0d taken %0d cycles after blob %0d of the same walk, with ready held high",
+                       m_axis_blob_tdata[8:0], gap, walk_label));
+      end
+      walk_gaps = walk_gaps + 1;
+      walk_entries = walk_entries + entries;
+      walk_cycles = walk_cycles + gap;
+    end
+    walk_open = 1'b1;
+    walk_label = m_axis_blob_tdata[8:0];
+    walk_cycle = cycle;
+  endtask
 
   // OUTPUT STREAM
   // Ready and the record check are both decided at the falling edge, for the rising edge
@@ -196,6 +236,10 @@ module hosta_sst_tb;
           fail($sformatf("record %0d mismatch", out_count));
         end
         out_count = out_count + 1;
+        check_walk_rate();
+      end
+      if (!m_axis_blob_tready) begin
+        walk_clean = 1'b0;
       end
     end
 
@@ -432,6 +476,8 @@ module hosta_sst_tb;
     out_count = segment_start;
     out_hold = 0;
     held_valid = 1'b0;
+    walk_clean = 1'b1;
+    walk_open = 1'b0;
     header_gate = 0;
     // A beat stays offered through the reset and must not be taken.
     s_axis_pix_tvalid = 1'b1;
@@ -451,50 +497,34 @@ module hosta_sst_tb;
     s_axis_pix_tvalid = 1'b0;
   endtask
 
-  // MAIN
-  initial begin : main
-    logic [151:0] word;
-    logic [7:0] code;
-    int repeats;
-    int pc;
-    int seed;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL no +test=NAME given");
-      $finish;
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
+  // CASE FILES
+  task automatic load_case(input string name);
     for (int index = 0; index < STIM_DEPTH; index++) begin
       stim[index] = '1;
     end
     for (int index = 0; index < EXPECT_DEPTH; index++) begin
       expected[index] = '0;
     end
-    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
-    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expected);
+    $readmemh({"tests/cases/", name, ".stim.hex"}, stim);
+    $readmemh({"tests/cases/", name, ".expect.hex"}, expected);
     if (stim[0] === '1) begin
       fail("no case file for this test");
     end
     // Every resolve ends with a trailer, so the last trailer closes the list.
+    expected_total = 0;
     for (int index = 0; index < EXPECT_DEPTH; index++) begin
       if (expected[index][128]) begin
         expected_total = index + 1;
       end
     end
-    $display("test %s, clk_core period %0.3f ns", test_name, core_period_ns);
+  endtask
 
-    // Power-on reset of both domains
-    repeat (8) @(negedge clk_core);
-    checking = 1'b1;
-    repeat (8) @(negedge clk_core);
-    #(core_period_ns / 4.0);
-    rst_cfg_n = 1'b1;
-    rst_core_n = 1'b1;
-    core_release_cycle = cycle;
-    core_in_reset = 1'b0;
-    @(negedge clk_core);
+  // CASE OPERATIONS
+  task automatic run_case();
+    logic [151:0] word;
+    logic [7:0] code;
+    int repeats;
+    int pc;
 
     pc = 0;
     forever begin
@@ -533,6 +563,11 @@ module hosta_sst_tb;
           OP_OUTPUT_BY: begin
             if (out_count < int'(word[31:0])) begin
               fail($sformatf("%0d records out, %0d expected by now", out_count, word[31:0]));
+            end
+          end
+          OP_OUTPUT_AT_MOST: begin
+            if (out_count > int'(word[31:0])) begin
+              fail($sformatf("%0d records out, at most %0d expected by now", out_count, word[31:0]));
             end
           end
           OP_OUT_MODE: begin
@@ -595,6 +630,20 @@ module hosta_sst_tb;
               fail($sformatf("band stalled %0d cycles while the output was held", stall_cycles));
             end
           end
+          OP_WALK_WINDOW_START: begin
+            walk_gaps = 0;
+            walk_entries = 0;
+            walk_cycles = 0;
+          end
+          // The window must have checked enough records, so that the rate check
+          // cannot pass only because ready was low or the walks were short.
+          OP_WALK_WINDOW_STOP: begin
+            $display("walk window: %0d records after their predecessors, %0d entries apart in %0d cycles",
+                     walk_gaps, walk_entries, walk_cycles);
+            if (walk_gaps < longint'(word[31:0])) begin
+              fail($sformatf("walk rate checked on %0d records, %0d expected", walk_gaps, word[31:0]));
+            end
+          end
           OP_END: begin
             if (expected_total != int'(word[31:0])) begin
               fail($sformatf("expect file holds %0d records, the case %0d", expected_total, word[31:0]));
@@ -616,6 +665,48 @@ module hosta_sst_tb;
     out_mode = 0;
     out_hold = 0;
     repeat (64) @(negedge clk_core);
+  endtask
+
+  // MAIN
+  initial begin : main
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    load_case(test_name);
+    $display("test %s, clk_core period %0.3f ns", test_name, core_period_ns);
+
+    // Power-on reset of both domains
+    repeat (8) @(negedge clk_core);
+    checking = 1'b1;
+    repeat (8) @(negedge clk_core);
+    #(core_period_ns / 4.0);
+    rst_cfg_n = 1'b1;
+    rst_core_n = 1'b1;
+    core_release_cycle = cycle;
+    core_in_reset = 1'b0;
+    @(negedge clk_core);
+    run_case();
+
+    // A second case may follow in the same run, from a reset of the core alone.
+    if ($value$plusargs("then=%s", next_name)) begin
+      core_reset_assert(out_count);
+      repeat (CHAIN_RESET_CYCLES) @(negedge clk_core);
+      core_reset_release();
+      test_name = next_name;
+      load_case(test_name);
+      $display("test %s follows", test_name);
+      out_count = 0;
+      out_mode = 0;
+      out_probability = 255;
+      gap_probability = 0;
+      run_case();
+    end
 
     if (band_offered != 0) begin
       $display("FIGURE band_px_per_cycle %0.3f", 8.0 * real'(band_accepted) / real'(band_offered));
