@@ -281,9 +281,9 @@ add_areas $groups
 # instead of climbing the core margin. The comparator and the union queue
 # take what the fences leave, which is the rest of the centre column and the
 # inner ends of both middle bands.
-# The sized fences are set at 64%, so that after the RTL grew past the
-# freeze the central cells still fit under 65% at global placement.
-set region_density 0.64
+# The sized fences are set at 60%, to leave the central cells a little
+# more room after the RTL grew past the freeze.
+set region_density 0.60
 
 proc channel_rows {box} {
   lassign $box llx lly urx ury
@@ -327,14 +327,12 @@ add_areas $groups
 set fenced_area 0.0
 set fenced_cells 0.0
 foreach {name box} $regions {
-  # Seam bank 0's capture logic fills a fifth of its channel, so it gets no
-  # fence, and the comparator's first stage shares the channel with it. An
-  # inclusive fence there still kept the central cells out (R10).
-  if {$name eq "bank0"} {
-    continue
-  }
+  # Seam bank 0's capture logic fills a fifth of its channel, and its fence
+  # is inclusive, so that the legalizer can put other cells in its free rows.
+  # With no fence there the comparator's first stage moved into the channel,
+  # and global route overflowed 12,999 times over both bank 0 macros (R11).
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType [expr {$name eq "bank0" ? "INCLUSIVE" : "EXCLUSIVE"}]
   lassign $box llx lly urx ury
   odb::dbBox_create $region [ord::microns_to_dbu $llx] [ord::microns_to_dbu $lly] \
     [ord::microns_to_dbu $urx] [ord::microns_to_dbu $ury]

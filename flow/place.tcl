@@ -22,10 +22,11 @@ source flow/buffer_chains.tcl
 # engine channels), and a target of 0.70 packed the inner end of the west
 # band to 65.6%. The density penalty grows by 1.02 a step, because the
 # default 1.05 diverged in the centre.
-# The routability mode cut the global-route overflow of the R08 netlist from
-# 704 to 554, but on the grown netlist it packed the centre column and the
-# band inner ends to 68 to 69%, against 63% or less without it at a target
-# of 0.62.
+# The routability mode reads the global router's reserves. It cut the
+# overflow of the R08 netlist from 704 to 554. On the grown netlist it packs
+# the centre column and the band inner ends to 68 to 69%, against 63% or
+# less without it at a target of 0.62, but that spread placement (R11)
+# moved the comparator into seam bank 0's channel and overflowed there.
 if {$step eq "global"} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -47,7 +48,8 @@ if {$step eq "global"} {
   foreach inst $held {
     $inst setPlacementStatus FIRM
   }
-  global_placement -density 0.62 -max_phi_coef 1.02
+  source flow/layer_reserve.tcl
+  global_placement -density 0.66 -max_phi_coef 1.02 -routability_driven
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
