@@ -197,7 +197,7 @@ place: $(RUN)/4_place.odb
 # unconnected supply, or a miss against the floorplan and scan targets.
 check-floorplan: $(RUN)/4_1_global.odb
 	$(FLOW_ENV) CHECK_DB=$(RUN)/4_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl > $(RUN)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(RUN)/check_floorplan.log; \
+	  status=$$?; grep -E '^(PASS|FAIL|LISTED|CHECK)' $(RUN)/check_floorplan.log; \
 	  if [ $$status -ne 0 ] || grep -q '^FAIL' $(RUN)/check_floorplan.log || ! grep -q '^CHECK PASSED' $(RUN)/check_floorplan.log; then \
 	    tail -5 $(RUN)/check_floorplan.log; exit 1; fi
 

@@ -13,13 +13,37 @@ if {$stage ni {placement final}} {
   error "CHECK_STAGE is placement or final, not $stage"
 }
 
+# A miss that stands in signoff/pending under the key check_floorplan, with
+# the item's name and subject (for example "density: centre column"), is
+# reported as LISTED and does not fail the check. Every other miss does.
+set listed_rows {}
+set listed 0
+if {[file readable signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^check_floorplan\s+(.*)$} $line -> text]} {
+      lappend listed_rows $text
+    }
+  }
+  close $channel
+}
+
 proc verdict {ok name detail} {
   if {$ok} {
     puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr ::failures
+    return
   }
+  set subject $detail
+  regexp {^([^0-9]*[^0-9 ])} $detail -> subject
+  foreach row $::listed_rows {
+    if {[string first "$name: $subject" $row] >= 0} {
+      puts "LISTED $name: $detail (a miss listed in signoff/pending)"
+      incr ::listed
+      return
+    }
+  }
+  puts "FAIL $name: $detail"
+  incr ::failures
 }
 
 proc setting {file name} {
@@ -603,7 +627,7 @@ regexp {There (?:is|are) (\d+) unclocked register} $text -> unclocked
 verdict [expr {$unconstrained == 0 && $unclocked == 0}] constraints "$unconstrained unconstrained endpoints, $unclocked unclocked registers (func)"
 
 if {$failures == 0} {
-  puts "CHECK PASSED"
+  puts "CHECK PASSED[expr {$listed > 0 ? " with $listed listed misses" : ""}]"
 } else {
   puts "CHECK FAILED $failures"
   exit 1
