@@ -1,5 +1,5 @@
-R09 and R10: routing reserves, the grown netlist and placement density
-======================================================================
+R09 to R11: routing reserves, the grown netlist and placement density
+=====================================================================
 
 R08 stopped detailed routing after its first pass with 22,924 markers in the router's report, and global route had seen 24 overflows. These runs set the global router's reserves so that it sees what the router sees, and take the netlist after the union queue and resolver cuts (commits 148cb5d and de89a5e) through placement, the tree and global route. Slow corner, ``func`` mode, 8 threads for every stage up to global route.
 
@@ -144,7 +144,11 @@ The netlist grew from 30,436 to 33,414 logic cells, most of them in the union qu
      - 58.3%
      - 63.9%
 
-The routability mode packed cells into the hot regions instead of spreading them. Without it every region reads 64.2% or less, and the global router saw 406 overflows on that placement with the new reserves. R11 uses it.
+The routability mode packed cells into the hot regions instead of spreading them. Without it every region reads 64.2% or less, and the global router saw 406 overflows on that placement before repair with the new reserves.
+
+R11 took that placement through the tree and global route. The comparator's first stage had moved into seam bank 0's channel, next to the bank's read pins, and its wires to the union queue then had to leave the channel through its east mouth or over the two bank 0 macros on Metal5. Global route overflowed 12,999 times, all in and over that channel, and read -14.569 ns before repair, and the lead of seam bank 0's macro branch fell to -0.630 ns. R12 returns to R10's placement (bank 0 fenced, routability mode) with the reserves of 0.4, 0.25 and 0.1, on which the probe had routed to 23 overflows. The three density misses of that placement stand in ``signoff/pending`` under ``check_floorplan``, and the floorplan check lists them instead of failing.
+
+.. image:: r11-congestion.png
 
 Other findings
 --------------
@@ -157,4 +161,4 @@ Other findings
 Not run
 -------
 
-Detailed routing, the ECO stage and sign-off on R09 and R10.
+Detailed routing, the ECO stage and sign-off on R09, R10 and R11.

@@ -116,3 +116,13 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - not run
      - 601,963 at the floorplan (58.6%)
      - r09-congestion
+   * - R11
+     - flow of 0d63ea4 (spread placement, no fence on seam bank 0)
+     - global route, stopped
+     - +0.096 placed, +0.073 after the tree, -14.569 routed before repair
+     - 0 placed, 0 after the tree, -308.1 routed before repair
+     - not recorded
+     - 12,999 (reserves 0.4, 0.25, 0.1), all in and over seam bank 0's channel
+     - not run
+     - 601,963 at the floorplan (58.6%)
+     - r09-congestion
