@@ -55,6 +55,37 @@ proc eco_figures {stage} {
 extract_both $run_dir/eco_before.spef
 set needed [eco_figures "routed"]
 
+# MACRO CLOCK LEADS
+# Each macro pair must lead its capture registers by 0.3 to 0.6 ns on the
+# routed wires. A pair out of the window loses or gains delay cells by the
+# size of its miss, one cell being about 0.15 ns, and the changed clock nets
+# are routed again below.
+source flow/macro_lead.tcl
+set lead_changes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_core_macro_([a-z]+_[a-z]+)_driver$} [$inst getName] -> pair]} {
+    continue
+  }
+  set macros {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros [[$iterm getInst] getName]
+    }
+  }
+  set offsets [capture_offset [lsort -unique $macros]]
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  puts [format "ECO macro lead %s: %.3f to %.3f ns" $pair $low $high]
+  if {$low < 0.3} {
+    lappend lead_changes $pair $inst [expr {-int(ceil((0.3 - $low) / 0.15))}]
+  } elseif {$high > 0.6} {
+    lappend lead_changes $pair $inst [expr {int(ceil(($high - 0.6) / 0.15))}]
+  }
+}
+if {[llength $lead_changes] > 0} {
+  set needed 1
+}
+
 # REPAIR ON THE ROUTED DATABASE
 # Cells that the repair leaves alone are locked, so that legalization moves
 # only new and resized cells. Every net whose pins change loses its wires
@@ -82,6 +113,18 @@ if {$needed} {
 
   remove_fillers
   global_route -start_incremental
+  foreach {pair buffer change} $lead_changes {
+    for {set step 0} {$step < abs($change)} {incr step} {
+      set driver [[lindex [lmap iterm [[[$buffer findITerm A] getNet] getITerms] \
+        {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      if {$change < 0 && [string match clk_core_macro_${pair}_delay* [$driver getName]]} {
+        remove_delay $block [$driver getName]
+      } elseif {$change > 0} {
+        insert_delay $block $pair $buffer sg13g2_dlygate4sd1_1
+      }
+    }
+    puts "ECO macro lead $pair: [expr {$change < 0 ? "removed" : "added"}] up to [expr {abs($change)}] delay cells"
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.02 -max_passes 2000
   remove_buffer_chains

@@ -54,6 +54,27 @@ proc tune_macro_leads {limit estimate} {
   }
 
   foreach {pair macros buffer} $pairs {
+    # A pair whose smallest lead fell under 0.3 ns on longer wires loses the
+    # delay cell next to its buffer, one at a time.
+    set removed 0
+    while {[tcl::mathfunc::min {*}[capture_offset $macros]] < 0.3} {
+      set driver ""
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clk_core_macro_${pair}_delay* [$driver getName]]} {
+        break
+      }
+      remove_delay $block [$driver getName]
+      {*}$estimate
+      incr removed
+    }
+    if {$removed > 0} {
+      puts [format "CTS macro offset %s: %d delay cells removed" $pair $removed]
+    }
+
     set added 0
     while {$added < 6} {
       set offsets [capture_offset $macros]
