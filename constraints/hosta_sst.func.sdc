@@ -21,10 +21,9 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # PORT DRIVERS AND LOADS
-# The clock ports stand for the last stage of the chip's clock tree, taken
-# as a sg13g2_buf_16 next to the pin with a 0.1 ns input slew.
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X -input_transition_rise 0.1 -input_transition_fall 0.1 [get_ports {clk_core clk_cfg}]
+# The specification's limits fix sg13g2_buf_2 at every port, the clocks too,
+# although the chip's own tree will drive the clock pins harder.
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [get_ports {s_axis_pix_tready scan_out[*] scan_cfg_out}]
 set_load 0.030 [get_ports {m_axis_blob_tdata[*] m_axis_blob_tlast m_axis_blob_tvalid}]
 set_load 0.020 [get_ports {cfg_ack cfg_rdata[*]}]

@@ -22,10 +22,9 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # PORT DRIVERS AND LOADS
-# The clock ports stand for the last stage of the chip's clock tree, taken
-# as a sg13g2_buf_16 next to the pin with a 0.1 ns input slew.
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X -input_transition_rise 0.1 -input_transition_fall 0.1 [get_ports {clk_core clk_cfg}]
+# The specification's limits fix sg13g2_buf_2 at every port, the clocks too,
+# although the chip's own tree will drive the clock pins harder.
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [get_ports {s_axis_pix_tready scan_out[*] scan_cfg_out}]
 set_load 0.030 [get_ports {m_axis_blob_tdata[*] m_axis_blob_tlast m_axis_blob_tvalid}]
 set_load 0.020 [get_ports {cfg_ack cfg_rdata[*]}]
@@ -76,8 +75,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]                   
 # clk_core and clk_cfg are asynchronous, and every chain stays in one clock
 # domain. With scan_en high every flop takes its scan input, so the paths
 # between the domains end on data pins that shift never captures. They keep
-# a bound of one shift period and have no hold relationship.
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_cfg] -to [get_clocks clk_core] ;# data pins not captured in shift
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk_core] -to [get_clocks clk_cfg] ;# data pins not captured in shift
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]                     ;# asynchronous clocks
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]                     ;# asynchronous clocks
+# the functional bound of one clk_core period, which is the specification's
+# longest set_max_delay, and have no hold relationship.
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_cfg] -to [get_clocks clk_core] ;# data pins not captured in shift
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks clk_cfg] ;# data pins not captured in shift
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]                      ;# asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]                      ;# asynchronous clocks

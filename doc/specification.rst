@@ -362,7 +362,7 @@ The tree is built in two parts:
 
 * The register tree is OpenROAD's balanced tree over every flop and clock gate, with leaf clusters of at most 8 sinks because of the kit's fanout limit of 8. Its leaves use ``sg13g2_buf_4``, since ``sg13g2_buf_16`` leaves added about 50,000 um2 to the fenced regions. Tree wires get a buffer every 200 um. With 100 um each level of the tree had two or three buffers in a row, and the deepest sinks had 16 stages. A tree net that is left with more than 8 loads is split over ``sg13g2_buf_8`` buffers of up to 8 loads each.
 
-The clock ports are taken to be driven by the last stage of the chip's clock tree, a ``sg13g2_buf_16`` next to the pin with a 0.1 ns input slew. The data ports keep ``sg13g2_buf_2``. With ``sg13g2_buf_2`` on the clock pin too, about 0.35 ns of every insertion figure was the port's own driver.
+Every port, the clock pins included, is timed with the ``sg13g2_buf_2`` driver that the specification's limits fix. On the clock pins that driver carries the wire to the tree roots, about 0.35 ns of every insertion figure in R08, which the chip's own tree, driving the pin harder, will not see.
 * The macro branch starts at a ``sg13g2_buf_16`` under the clock pin and drives one ``sg13g2_buf_8`` for each macro pair, placed midway between the pair's clock pins in its channel. The macros' clock pins are taken off the register tree before it is built.
 
 The macros must be clocked 0.3 to 0.6 ns before the registers that capture their read data, so that the read path gains that time from the address path, which has some 5 ns to spare. The flow measures the lead of every macro against the mean arrival at its capture registers and puts delay cells (``sg13g2_dlygate4sd1_1``) ahead of a pair's buffer until the lead is at most 0.45 ns. This is done after the tree on placement estimates and again after global routing, because routed wires made the register tree about 0.3 ns later than the estimates in R08 while the short macro branch barely moved. ``scripts/check_clocks.tcl`` holds the final layout to the window and to the insertion cap at every sink.
