@@ -55,6 +55,18 @@ proc eco_figures {stage} {
 extract_both $run_dir/eco_before.spef
 set needed [eco_figures "routed"]
 
+# An ECO fixes the last violations of a routed layout. On one whose detailed
+# route did not converge the router would redo the whole block, so the
+# database is passed on unchanged and the misses stay listed.
+set channel [open $run_dir/7_route_drc.rpt]
+set route_markers [regexp -all {violation type} [read $channel]]
+close $channel
+if {$route_markers > 3000} {
+  puts "ECO skipped: $route_markers router markers, detailed routing did not converge"
+  write_db $run_dir/7_eco.odb
+  exit
+}
+
 # MACRO CLOCK LEADS
 # Each macro pair must lead its capture registers by 0.3 to 0.6 ns on the
 # routed wires. A pair out of the window loses or gains delay cells by the

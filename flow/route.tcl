@@ -6,17 +6,14 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 # Signals stay on Metal2 to Metal5, as in global routing. Metal1 carries the
-# rails and the cells' own pins. The router runs to its end on a pinned
-# thread count, so that a rerun gives the same wires.
+# rails and the cells' own pins. The router runs on a pinned thread count,
+# so that a rerun gives the same wires. It first stops after its fourth
+# repair pass, and goes on to its end only with few markers left, because
+# passes that leave thousands of markers do not converge here (R08, R12)
+# and take 10 to 20 minutes each. The stage then keeps the unconverged
+# layout and its markers for the record and the map.
 set_thread_count 14
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
-write_db $run_dir/7_1_droute.odb
-
-# ANTENNAS
-# Diodes go in where the routed wires still break the ratio, and the router
-# then repairs around them. The placer's error on diodes at seam bank 0 is
-# caught as in the antenna stage.
 proc marker_count {report} {
   set channel [open $report]
   set count [regexp -all {violation type} [read $channel]]
@@ -24,8 +21,25 @@ proc marker_count {report} {
   return $count
 }
 
+detailed_route -output_drc $run_dir/7_route_drc.rpt -droute_end_iter 4 -verbose 1
+set markers [marker_count $run_dir/7_route_drc.rpt]
+puts "ROUTE markers after the fourth pass $markers"
+if {$markers > 0 && $markers <= 3000} {
+  detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
+  set markers [marker_count $run_dir/7_route_drc.rpt]
+  puts "ROUTE markers at the router's end $markers"
+} elseif {$markers > 3000} {
+  puts "ROUTE not converged: $markers markers after the fourth pass, detailed routing stopped"
+}
+write_db $run_dir/7_1_droute.odb
+
+# ANTENNAS
+# Diodes go in where the routed wires still break the ratio, and the router
+# then repairs around them. The placer's error on diodes at seam bank 0 is
+# caught as in the antenna stage. A layout that did not converge is left as
+# it is.
 set antenna_round 0
-while {[check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
+while {$markers <= 3000 && [check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
   incr antenna_round
   if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
     puts "ROUTE antenna repair stopped: $message"
@@ -33,9 +47,10 @@ while {[check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round 
   adopt_new_cells seam
   legalize_new_cells
   detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
+  set markers [marker_count $run_dir/7_route_drc.rpt]
 }
 puts "ROUTE antenna repair rounds $antenna_round"
-puts "ROUTE markers [marker_count $run_dir/7_route_drc.rpt]"
+puts "ROUTE markers $markers"
 
 # FILL
 # Plain fill cells only, because the kit's decap cells break M1.b.
