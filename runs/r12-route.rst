@@ -1,0 +1,72 @@
+R12: the grown netlist routed in detail
+=======================================
+
+R12 is the netlist of commit de89a5e (union queue and resolver cuts, resolver FIFO) with R10's placement settings (routability mode, seam bank 0 fenced, sized fences at 60%) and global-route reserves of 0.4 on Metal2, 0.25 on Metal3 and 0.1 above. It ran by make from commit 44342f3 through the global-route repair, and the antenna stage and detailed routing ran from commits 0e06a17 and 727975b (``make -o build/hosta_sst/6_groute.odb route``, so that the changed SDC did not restart the run). The SDC up to the global-route repair put a ``sg13g2_buf_16`` at the clock ports. From the antenna stage on it has ``sg13g2_buf_2`` there, as the locked limits fix. That moves the clock insertion figures and nothing that placement or routing reads. Slow corner, ``func`` mode, 8 threads up to global route and 14 for detailed routing.
+
+Placement and tree
+------------------
+
+.. image:: r12-placement.png
+
+* 601,963 um2 of cells enter placement, 58.6% of the core less the macros. After the tree and the repairs 700,912 um2, 68.3%.
+* Density after global route: centre column 78.6%, west band inner end 82.6%, east band inner end 73.0%, input fence 77.0%, merge fence 70.6%. Only seam bank 0's fence (26.6%), the equivalence and seam fences (63.9%, 63.4%) are under 65%. At global placement the three open areas read 68.1%, 68.8% and 67.7% (listed in ``signoff/pending``).
+* Clock tree, placement parasitics: register sinks from 0.65 to 2.02 ns with the ``sg13g2_buf_16`` port driver. Macro leads 0.36 to 0.45 ns after two or three delay cells a pair.
+* Setup after the tree -0.218 ns (placement parasitics). Hold 0.04 ns at the fast corner after 289 hold buffers.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Metal2          209678        107897           51.46%             0 /  0 /  0
+   Metal3          301990        171760           56.88%             2 /  0 / 12
+   Metal5          365207        111131           30.43%             2 /  0 / 11
+   Total          1185955        481458           40.60%             4 /  0 / 23
+   TIMING global route before repair WNS -2.669 ns TNS -117.586 ns
+
+After repair and a second route the overflow was 67, and the antenna stage read setup at -1.551 ns (TNS -21.050 ns) with the ``sg13g2_buf_2`` clock drivers. The worst paths by class, on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst (ns)
+     - Levels
+     - Path
+   * - comparator to union queue filter
+     - -1.551
+     - 29
+     - ``u_compare.new_labels[25]`` to ``u_union_queue.held_mask[6]``
+   * - union queue filter loop
+     - -0.507
+     - 30
+     - ``u_union_queue.held_mask[23]`` to ``held_mask[23]``
+   * - union queue advance to filter
+     - -0.799
+     - 32
+     - ``u_union_queue.requests_ready`` to ``held_mask[20]``
+
+The filter's one-cycle loop (label compares against the held beat, the counted beat's last four pairs and the recent pairs, then the survivor mask) is the path that the cuts left in place. Its compares fan each new label out to 36 comparators across the union queue region.
+
+On global-route parasitics the leads of the south-west and south-east macro pairs fell to 0.12 and 0.02 ns, because their branches run some 800 um from the clock pin and the routes are longer than the estimate. The tuning then only added cells, so these pairs kept their delay cells. It now removes them as well, and the ECO stage retunes on extracted wires. R12 predates both changes.
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers at its end
+   * - 0
+     - 29,646
+   * - 1
+     - 17,082
+   * - 2
+     - 15,854
+   * - 3
+     - 2,776
+   * - 4
+     - 1,347
+
+The first pass took 13 minutes at 14 threads and each repair pass 10 to 12. Pass 3, where the router widens its rip-up, took the count from 15,854 to 2,776. R08's first pass, on less reserve, had left 22,924. With 1,347 markers after pass 4 the stage went on in a second router call from the routed wires. That call's own check counted 2,695 markers at its start and 2,687 after two passes, and each pass took one to two minutes.

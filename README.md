@@ -2,9 +2,9 @@
 
 Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector images the wafer in swaths that overlap by two rows and labels defect blobs inside each swath. This block joins the blobs that cross each seam with a union-find over two SRAM label tables, merges their bounding box, pixel count, peak and region set at one root, and sends one record for every finished blob. It is built on IHP SG13G2 at 120 MHz with eight SRAM macros, and kept on sky130 as a synthesized reference from the same RTL.
 
-![Routed layout, run R08](runs/r08-layout.png)
+![Placed design after the tree and global route, run R12](runs/r12-placement.png)
 
-**Status: not signed off.** The RTL and the testbench pass, and the design has been taken to a routed GDS and through a whole sign-off run in both modes (run R08). That run fails: detailed routing was stopped after its first pass with 31,597 router markers, so routing, DRC and LVS fail, and setup misses by 2.650 ns at the slow corner in the union queue's `held_mask` logic. The misses, with their figures, stand in `signoff/pending` and in the table below. The views in `build/hosta_sst/final/` are fit for floorplanning the chip, not for its sign-off.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. After the RTL freeze the union queue and the resolver were cut for timing and the resolver got a record FIFO, which grew the netlist to 58.6% of the frozen outline's core. Run R12 takes that netlist through global route with 67 overflows and -1.551 ns of setup on global-route parasitics, and its detailed route went from 29,646 markers after the first pass to 2,776 after the fourth (R08: 22,924 after its only pass). The last whole sign-off run is R08, on the netlist before the cuts, so the sign-off figures below describe that older design. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -30,37 +30,56 @@ The outline at the freeze:
 
 ## Targets against results
 
-Each figure names the run or commit that made it; the runs are in `runs/`.
+Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. R08 ran the netlist of commit 58d7255, R12 that of commit de89a5e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -2.650 ns, 964 endpoints (union queue `held_mask` to `counted_last_older`) | R08 sign-off |
-| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.054 ns, 6 endpoints (register port crossing bound) | R08 sign-off |
-| Hold, fast corner, func and shift | >= 0 | -0.011 ns, 3 endpoints (seam bank 0 data pins) | R08 sign-off |
-| `clk_core` insertion delay | <= 2.7 ns at every sink | 3.024 ns worst, 2.577 ns mean (slow corner, nominal SPEF) | R08, `scripts/check_clocks.tcl` |
-| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.756 to 0.854 ns after routing (0.39 to 0.53 ns with placement parasitics) | R08, `scripts/check_clocks.tcl` |
+| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -1.551 ns on global-route parasitics, union queue filter (R12); -2.650 ns at sign-off (R08) | R12, R08 sign-off |
+| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.054 ns on the register-port crossing bound | R08 sign-off |
+| Hold, fast corner, func and shift | >= 0 | +0.04 ns after the tree (R12); -0.011 ns at sign-off (R08) | R12, R08 sign-off |
+| `clk_core` insertion delay | <= 2.7 ns at every sink | 2.02 ns latest register sink after the tree, placement parasitics, `sg13g2_buf_16` at the pin (R12); 3.024 ns routed (R08) | R12, R08 `scripts/check_clocks.tcl` |
+| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.36 to 0.45 ns after the tree; 0.02 to 0.41 ns on global-route parasitics (R12) | R12 |
 | Clock slew at typical | <= 150 ps | 277.76 ps at 14 of 4,237 clock pins | R08 sign-off |
-| `clk_cfg` | 25 ns, 11 ns port budgets | met in both modes | R08 sign-off |
-| Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload`, R08 sign-off |
-| Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload`, R08 sign-off |
-| Size | about 31,000 cells, 8 macros | 30,008 logic cells, 8 macros | R08 sign-off |
-| Utilization | 53% at the floorplan | 53.0% (61.6% after the tree and repair) | R08 |
-| Global-route overflow | 0 | 24 | R08 |
-| Detailed route | no markers | 31,597 markers after the first pass (mostly Metal2 and Metal3 shorts); 13,812 in signoff's own router check | R08 |
+| Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload` |
+| Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
+| Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
+| Size | about 31,000 cells, 8 macros | 33,414 logic cells, 8 macros | synthesis of de89a5e |
+| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts (68.3% after the tree and repair) | R08, R12 |
+| Local density | below 65% in every region | 68.1% centre column, 68.8% and 67.7% band inner ends at global placement; up to 82.6% after repair | R12 |
+| Global-route overflow | 0 | 67 after repair (reserves 0.4, 0.25, 0.1) | R12 |
+| Detailed route | no markers | 2,776 after the fourth pass (29,646 after the first) | R12 |
 | Antennas | none | 28 nets | R08 sign-off |
 | Slew, capacitance and fanout | within Liberty and SDC limits | 178 slew, 77 capacitance and 2 fanout pins over at the slow corner | R08 sign-off |
 | Static IR drop | <= 2% per rail | 0.11% VDD, 0.10% VSS (feed points of an assumed chip grid) | R08 sign-off |
-| DRC, LVS | clean | DRC: 5,061 markers, all on metal and via rules (M2.b 4,371, M5.b 330, M4.b 160, M3.b 155), front end and wells clean; LVS: 1,483 shorts at router shorts, ports, devices and opens pass | R08 sign-off |
-| Power, workload | recorded | 23.6 mW at the typical corner (sum of signoff's instance table) | R08 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 control | R08 sign-off |
-| Coverage | 90% lines and branches | 99.46% lines, 98.99% branches | R08 sign-off |
-| Gate simulation, IHP synthesized and final netlists | all runs pass | 24 of 24 | R08 sign-off |
+| DRC, LVS | clean | DRC 5,061 markers, LVS 1,483 shorts, all at router markers | R08 sign-off |
+| Power, workload | recorded | 23.6 mW at the typical corner | R08 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 control | bench of 2f10ee2 |
+| Coverage | 90% lines and branches | 99.68% lines, 99.22% branches | bench of 2f10ee2 |
+| Gate simulation, IHP netlists | all runs pass | 24 of 24 | R08 sign-off |
 | Equivalence, RTL against final netlist | proved | passed (scan held off) | R08 sign-off |
-| Scan shift, every chain of the final netlist | passes | 9 chains, 518 to 519 and 86 flops, pass | R08, `tests/scan` |
+| Scan shift, every chain of the final netlist | passes | 9 chains, pass | R08, `tests/scan` |
 | Four-state run of the final netlist | no control output unknown after reset | pass | R08, `tests/xprop` |
-| sky130 reference netlist through the bench | passes | all twelve runs pass from three random starts and all ones | sky130 sign-off |
+| sky130 reference netlist through the bench | passes | all twelve runs pass from three random starts and all ones | sky130 sign-off (R08) |
 
-Open items stand in `signoff/pending` with their figures. `runs/signoff.csv` holds the main figures of the R08 sign-off run, written by `signoff run --record`.
+## Closed and open
+
+Closed since R08:
+
+* The union queue's `held_mask` logic and compaction, and the resolver's held load, are cut in the RTL. A review of the changed specification (DR-20 to DR-28) found a halved walk rate, which the record FIFO restored, and the bench covers the resolve order and the walk rate.
+* The clock tree reaches its latest register sink at 2.02 ns after the tree instead of 2.69 ns, and the `clk_cfg` root keeps the fanout limit.
+* The kit's extraction rules are copied as a file and read by every stage. The hand-off views have their own model SDC without a driver, one session a corner, and are compared with the block's own timing.
+* Global-route reserves that the router's first passes bear out, a marker map by zone, and a detailed route that goes on to its end when few markers are left.
+
+Open, with the figures above:
+
+* Setup in the union queue filter's one-cycle loop (compares against three sets of earlier pairs, then the survivor mask), 25 to 32 levels on routed wires.
+* Density: the netlist grew inside the frozen outline, and no placement met both 65% everywhere and a routable global route (R11).
+* Detailed routing had not ended when these records were written, so DRC, LVS, antennas and a sign-off run on the current design are not yet done.
+* The clock ports carry `sg13g2_buf_2` as the locked limits fix, which adds about 0.35 ns to every insertion figure.
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs one `make signoff` from a clean checkout of the current design, and that run has not been made. The hand-off views build with `make views` (built on R08's database during development, see `runs/views-comparison.rst`).
 
 ## Layout of the repository
 
@@ -89,8 +108,9 @@ The project needs the installed `signoff` command (the project's sign-off), Yosy
 | `make ci` | the test command: case check, signoff lock, design, bench, coverage and mutants, the flow through global placement with the floorplan check, and signoff's early run |
 | `make synth` | IHP synthesis with the cell count by unit (`DEPTH=N` overrides the queue depth) |
 | `make synth-sky130` | the sky130 reference netlist |
-| `make place`, `make cts`, `make groute`, `make route` | the flow up to that stage, each stage from the one before |
-| `make views` | GDS, DEF, netlist, LEF, SPEF and one Liberty view per corner in `build/hosta_sst/final/` |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco` | the flow up to that stage, each stage from the one before |
+| `make views` | GDS, DEF, netlists with and without supplies, LEF, SPEF per corner, SDC by mode and one Liberty view per corner in `build/hosta_sst/final/`, and the sky130 reference netlist |
+| `make compare-models` | a few arcs of each Liberty view against the routed block's own timing |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both configurations, and the project's own scripts with their bad inputs (`scripts/signoff.sh`) |
 | `tests/scan/run.sh NETLIST DIR` | the scan shift simulation through every chain of a netlist |
 | `tests/xprop/run.sh NETLIST DIR` | the four-state Icarus run of an IHP netlist |
