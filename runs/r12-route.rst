@@ -11,7 +11,7 @@ Placement and tree
 * 601,963 um2 of cells enter placement, 58.6% of the core less the macros. After the tree and the repairs 700,912 um2, 68.3%.
 * Density after global route: centre column 78.6%, west band inner end 82.6%, east band inner end 73.0%, input fence 77.0%, merge fence 70.6%. Only seam bank 0's fence (26.6%), the equivalence and seam fences (63.9%, 63.4%) are under 65%. At global placement the three open areas read 68.1%, 68.8% and 67.7% (listed in ``signoff/pending``).
 * Clock tree, placement parasitics: register sinks from 0.65 to 2.02 ns with the ``sg13g2_buf_16`` port driver. Macro leads 0.36 to 0.45 ns after two or three delay cells a pair.
-* Setup after the tree -0.218 ns (placement parasitics). Hold 0.04 ns at the fast corner after 289 hold buffers.
+* Setup after the tree -0.218 ns (placement parasitics). Hold +0.02 ns at the fast corner after 289 hold buffers.
 
 Global route
 ------------

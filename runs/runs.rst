@@ -131,7 +131,7 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - detailed route
      - +0.040 placed, -0.218 after the tree, -2.669 routed before repair, -1.551 after
      - 0 placed, -1.3 after the tree, -117.6 before repair, -21.1 after
-     - +0.04 ns after the tree, fast corner
+     - +0.02 ns after the tree, fast corner
      - 23 before repair, 67 after (reserves 0.4, 0.25, 0.1)
      - 29,646 router markers after pass 0, 1,347 after pass 4
      - 601,963 at the floorplan (58.6%), 700,912 after the tree and repair (68.3%)

@@ -36,7 +36,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 |---|---|---|---|
 | `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -1.551 ns on global-route parasitics, union queue filter (R12); -2.650 ns at sign-off (R08) | R12, R08 sign-off |
 | `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.054 ns on the register-port crossing bound | R08 sign-off |
-| Hold, fast corner, func and shift | >= 0 | +0.04 ns after the tree (R12); -0.011 ns at sign-off (R08) | R12, R08 sign-off |
+| Hold, fast corner, func and shift | >= 0 | +0.02 ns after the tree (R12); -0.011 ns at sign-off (R08) | R12, R08 sign-off |
 | `clk_core` insertion delay | <= 2.7 ns at every sink | 2.02 ns latest register sink after the tree, placement parasitics, `sg13g2_buf_16` at the pin (R12); 3.024 ns routed (R08) | R12, R08 `scripts/check_clocks.tcl` |
 | Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.36 to 0.45 ns after the tree; 0.02 to 0.41 ns on global-route parasitics (R12) | R12 |
 | Clock slew at typical | <= 150 ps | 277.76 ps at 14 of 4,237 clock pins | R08 sign-off |
