@@ -5,13 +5,10 @@ source flow/fences.tcl
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-# Signals stay on Metal2 to Metal5, as in global routing. Metal1 carries the
-# rails and the cells' own pins. The router runs on a pinned thread count,
-# so that a rerun gives the same wires. It first stops after its fourth
-# repair pass, and goes on to its end only with few markers left, because
-# passes that leave thousands of markers do not converge here (R08, R12)
-# and take 10 to 20 minutes each. The stage then keeps the unconverged
-# layout and its markers for the record and the map.
+# Signals stay on Metal2 to Metal5, and the thread count is pinned. The
+# router stops after its fourth repair pass and goes on to its end only
+# with few markers left, because passes that leave thousands of markers
+# take 10 to 20 minutes each (R08, R12).
 set_thread_count 14
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 proc marker_count {report} {
@@ -24,7 +21,8 @@ proc marker_count {report} {
 detailed_route -output_drc $run_dir/7_route_drc.rpt -droute_end_iter 4 -verbose 1
 set markers [marker_count $run_dir/7_route_drc.rpt]
 puts "ROUTE markers after the fourth pass $markers"
-if {$markers > 0 && $markers <= 3000} {
+# ROUTE_STOP_AT_FOURTH keeps the layout after pass four.
+if {$markers > 0 && $markers <= 3000 && ![info exists ::env(ROUTE_STOP_AT_FOURTH)]} {
   detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
   set markers [marker_count $run_dir/7_route_drc.rpt]
   puts "ROUTE markers at the router's end $markers"
@@ -35,9 +33,7 @@ write_db $run_dir/7_1_droute.odb
 
 # ANTENNAS
 # Diodes go in where the routed wires still break the ratio, and the router
-# then repairs around them. The placer's error on diodes at seam bank 0 is
-# caught as in the antenna stage. A layout that did not converge is left as
-# it is.
+# repairs around them. A layout that did not converge is left as it is.
 set antenna_round 0
 while {$markers <= 3000 && [check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
   incr antenna_round
