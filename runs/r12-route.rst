@@ -69,4 +69,4 @@ Detailed route
    * - 4
      - 1,347
 
-The first pass took 13 minutes at 14 threads and each repair pass 10 to 12. Pass 3, where the router widens its rip-up, took the count from 15,854 to 2,776. R08's first pass, on less reserve, had left 22,924. With 1,347 markers after pass 4 the stage went on in a second router call from the routed wires. That call's own check counted 2,695 markers at its start and 2,687 after two passes, and each pass took one to two minutes.
+The first pass took 13 minutes at 14 threads and each repair pass 10 to 12. Pass 3, where the router widens its rip-up, took the count from 15,854 to 2,776. R08's first pass, on less reserve, had left 22,924. With 1,347 markers after pass 4 the stage went on in a second router call from the routed wires. That call's own check counted 2,695 markers at its start, 2,687 after its pass 2 and 2,368 after its pass 3, and its passes took 2 to 10 minutes each on 3 to 4 busy threads. It was stopped there, because a router call writes nothing until it ends and the session had no time left for the rest of its passes. The layout after pass 4 was made again by the committed route stage with ``ROUTE_STOP_AT_FOURTH=1`` in a scratch folder (``build/r12b``), to give the views and a sign-off run on the current design.
