@@ -325,7 +325,7 @@ The seam buffer's 128-bit read fans out to 24 lane compares. The prefetch FIFO a
 Sizes
 -----
 
-The plan's estimate is 30,000 cells before scan and repair. The union queue's write network grows with the depth and moves the size most. ``UNION_QUEUE_DEPTH`` is set at the first synthesis, within 16 to 64, to the value that brings the logic cells (buffers and ties aside) nearest 31,000. The run records give the cell count by unit for each depth tried.
+The plan's estimate is 30,000 cells before scan and repair. The union queue's write network grows with the depth and moves the size most. ``UNION_QUEUE_DEPTH`` is set at the first synthesis, within 16 to 64, to the value that brings the logic cells (buffers and ties aside) nearest 31,000. The run records give the cell count by unit for each depth tried. Depth 16 gave 30,436 logic cells at the RTL freeze. The pipeline cuts in the union queue and the resolver's record FIFO took that to 33,414 at the same depth, which is the smallest that the architects accept, so the depth stays at 16.
 
 Floorplan
 ---------
@@ -344,7 +344,7 @@ Each macro is a strip with all signal pins on Metal2 along one long edge and its
 * The core margins carry what cannot cross a macro: the bottom band from the input side into both seam channels (about 150 wires each way) in the west, and the walk results from the record and engine channels to the resolver (about 100) in the east. At about 3 usable tracks per micron on Metal2 and Metal4 that takes 70 um and 50 um.
 * Each seam bank's capture and address logic is fenced in its own channel, and the shared seam logic along the west side of the centre column between the two channel mouths, next to the comparator.
 
-With the netlist of commit 58d7255 (544,200 um2 of cells after scan replacement) the core for 53% is 1,889.76 x 1,179.36 um and the die 2,009.76 x 1,256.10 um. The channels are 80 um (south-west, bank 0 only), 95 um (north-west), 82 um (north-east) and 86 um (south-east). The outline is fixed at RTL freeze.
+With the netlist of commit 58d7255 (544,200 um2 of cells after scan replacement) the core for 53% is 1,889.76 x 1,179.36 um and the die 2,009.76 x 1,256.10 um. The channels are 80 um (south-west, bank 0 only), 95 um (north-west), 82 um (north-east) and 86 um (south-east). The outline is fixed at RTL freeze. The netlist after the freeze has 601,963 um2 of cells entering placement, 58.6% of the same core less the macros.
 
 Power grid
 ~~~~~~~~~~
