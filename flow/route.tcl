@@ -21,7 +21,7 @@ proc marker_count {report} {
 detailed_route -output_drc $run_dir/7_route_drc.rpt -droute_end_iter 4 -verbose 1
 set markers [marker_count $run_dir/7_route_drc.rpt]
 puts "ROUTE markers after the fourth pass $markers"
-# ROUTE_STOP_AT_FOURTH keeps the layout after pass four.
+# ROUTE_STOP_AT_FOURTH keeps the layout after pass four, with no antenna round.
 if {$markers > 0 && $markers <= 3000 && ![info exists ::env(ROUTE_STOP_AT_FOURTH)]} {
   detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
   set markers [marker_count $run_dir/7_route_drc.rpt]
@@ -35,7 +35,7 @@ write_db $run_dir/7_1_droute.odb
 # Diodes go in where the routed wires still break the ratio, and the router
 # repairs around them. A layout that did not converge is left as it is.
 set antenna_round 0
-while {$markers <= 3000 && [check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
+while {$markers <= 3000 && ![info exists ::env(ROUTE_STOP_AT_FOURTH)] && [check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
   incr antenna_round
   if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
     puts "ROUTE antenna repair stopped: $message"
