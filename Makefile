@@ -129,7 +129,7 @@ $(RUN)/5_cts.odb: $(RUN)/5_cts.inputs
 cts: $(RUN)/5_cts.odb
 
 # ROUTING
-GROUTE_INPUTS = flow/global_route.tcl flow/buffer_chains.tcl flow/layer_reserve.tcl flow/macro_lead.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/5_cts.odb
+GROUTE_INPUTS = flow/global_route.tcl flow/buffer_chains.tcl flow/layer_reserve.tcl flow/scan_free.tcl flow/fences.tcl flow/report_timing.tcl $(FUNC_SDC) $(COMMON) $(RUN)/5_cts.odb
 $(RUN)/6_1_repaired.inputs: $(GROUTE_INPUTS) FORCE
 	$(call stamp,$(GROUTE_INPUTS))
 $(RUN)/6_1_repaired.odb: $(RUN)/6_1_repaired.inputs

@@ -365,6 +365,6 @@ The tree is built in two parts:
 Every port, the clock pins included, is timed with the ``sg13g2_buf_2`` driver that the specification's limits fix. On the clock pins that driver carries the wire to the tree roots, about 0.35 ns of every insertion figure in R08, which the chip's own tree, driving the pin harder, will not see.
 * The macro branch starts at a ``sg13g2_buf_16`` under the clock pin and drives one ``sg13g2_buf_8`` for each macro pair, placed midway between the pair's clock pins in its channel. The macros' clock pins are taken off the register tree before it is built.
 
-The macros must be clocked 0.3 to 0.6 ns before the registers that capture their read data, so that the read path gains that time from the address path, which has some 5 ns to spare. The flow measures the lead of every macro against the mean arrival at its capture registers and puts delay cells (``sg13g2_dlygate4sd1_1``) ahead of a pair's buffer until the lead is at most 0.45 ns. This is done after the tree on placement estimates and again after global routing, because routed wires made the register tree about 0.3 ns later than the estimates in R08 while the short macro branch barely moved. ``scripts/check_clocks.tcl`` holds the final layout to the window and to the insertion cap at every sink.
+The macros must be clocked 0.3 to 0.6 ns before the registers that capture their read data, so that the read path gains that time from the address path, which has some 5 ns to spare. The flow measures the lead of every macro against the mean arrival at its capture registers and puts delay cells (``sg13g2_dlygate4sd1_1``) ahead of a pair's buffer until the lead is at most 0.45 ns. This is done after the tree on placement estimates, and the ECO stage retunes each pair on the extracted wires of the routed layout, removing or adding cells by the size of its miss. Routing moved the leads by 0.1 to 0.35 ns (R08, R12). Global-route parasitics are not used for this, because they put two R12 pairs at 0.12 and 0.02 ns that extraction put at 0.73 and 0.45 ns. ``scripts/check_clocks.tcl`` holds the final layout to the window and to the insertion cap at every sink.
 
 In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` high. Every flop is scan-replaced, with eight chains on ``clk_core`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``clk_cfg`` (``scan_cfg_in`` to ``scan_cfg_out``), stitched by placement. No chain ends on a synchronizer's first stage. The SRAMs' BIST pins are tied inactive in the wrappers, and ``A_DLY`` and ``B_DLY`` are tied to 1.

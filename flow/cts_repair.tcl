@@ -15,9 +15,9 @@ source flow/scan_free.tcl
 estimate_parasitics -placement
 
 # MACRO CLOCK OFFSET
-# Placement estimates give the register tree too little wire, and routing
-# added about 0.3 ns to the offsets in R08. The limit of 0.45 ns is set here
-# and again on global-route parasitics.
+# Routing added 0.3 ns to the offsets in R08 and 0.1 to 0.35 ns in R12, so
+# the tree stage aims at 0.45 ns, and the ECO stage retunes on extracted
+# wires.
 source flow/macro_lead.tcl
 tune_macro_leads 0.45 {estimate_parasitics -placement}
 global_connect

@@ -18,11 +18,10 @@ set timing_stage "global route before repair"
 source flow/report_timing.tcl
 
 # MACRO CLOCK OFFSET
-# The legalizer is set up first, because a buffer inserted before it was
-# crashed it here (pointOffMacro, R10).
-source flow/macro_lead.tcl
-detailed_placement
-tune_macro_leads 0.45 {estimate_parasitics -global_routing}
+# Leads are not tuned on global-route parasitics. In R12 they read 0.12 and
+# 0.02 ns there for two pairs that extraction of the routed layout put at
+# 0.73 and 0.45 ns, so the tree stage tunes them on placement estimates and
+# the ECO stage on extracted wires.
 
 # REPAIR ON ROUTE PARASITICS
 # Repair reads the first route's parasitics, and the nets that it adds or
