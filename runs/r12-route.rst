@@ -70,3 +70,73 @@ Detailed route
      - 1,347
 
 The first pass took 13 minutes at 14 threads and each repair pass 10 to 12. Pass 3, where the router widens its rip-up, took the count from 15,854 to 2,776. R08's first pass, on less reserve, had left 22,924. With 1,347 markers after pass 4 the stage went on in a second router call from the routed wires. That call's own check counted 2,695 markers at its start, 2,687 after its pass 2 and 2,368 after its pass 3, and its passes took 2 to 10 minutes each on 3 to 4 busy threads. It was stopped there, because a router call writes nothing until it ends and the session had no time left for the rest of its passes. The layout after pass 4 was made again by the committed route stage with ``ROUTE_STOP_AT_FOURTH=1`` in a scratch folder (``build/r12b``), to give the views and a sign-off run on the current design.
+
+The layout after pass 4
+-----------------------
+
+.. image:: r12-layout.png
+
+The 1,347 markers of pass 4 lie in three spots, all in the densest open areas: the foot of the centre column between the south macro pairs (the global router's hot spot), the centre column at the height of the middle bands, and the inner end of the west band. No fence, macro edge or core margin holds any.
+
+.. image:: r12-markers.png
+
+.. code-block:: text
+
+   zone                      markers
+   centre and bands             1303
+   power via column               44
+   Short Metal2                  778
+   Metal Spacing Metal2          433
+   Short Metal3                   73
+
+``check_antennas`` counts 33 nets over the ratio. No antenna round ran on this layout.
+
+``scripts/check_clocks.tcl`` on the slow-corner SPEF of this layout, with ``sg13g2_buf_2`` at the clock pins:
+
+.. code-block:: text
+
+   clk_core insertion (late) min 1.049 mean 2.399 max 3.116 ns, worst sink u_input.swath_last_reg/CLK
+   FAIL insertion: clk_core max 3.116 ns at u_input.swath_last_reg/CLK, cap 2.7 ns at every sink
+   PASS offset: u_equiv.u_table0.u_macro/A_CLK ... offset 0.550 ns, window 0.3 to 0.6 ns
+   PASS offset: u_merge.u_record0.u_macro/A_CLK ... offset 0.445 ns, window 0.3 to 0.6 ns
+   FAIL offset: u_seam_buffer.u_bank0_high.u_macro/A_CLK ... offset 0.734 ns, window 0.3 to 0.6 ns
+   FAIL offset: u_seam_buffer.u_bank0_low.u_macro/A_CLK ... offset 0.728 ns, window 0.3 to 0.6 ns
+   PASS offset: u_seam_buffer.u_bank1_high.u_macro/A_CLK ... offset 0.576 ns, window 0.3 to 0.6 ns
+
+Six of eight macro clock pins lead by 0.445 to 0.576 ns. Seam bank 0's pair leads by 0.73 ns, after its global-route estimate had read 0.12 ns, so the global-route stage no longer tunes leads and the ECO stage retunes them on extracted wires. The latest sink is 0.4 ns over the cap. About 0.3 ns of that is the ``sg13g2_buf_2`` at the pin, and the rest is the tree, which routing lengthened by about 0.8 ns at the latest sink (2.02 ns after the tree with ``sg13g2_buf_16`` at the pin).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R08
+     - R12
+   * - Logic cells (synthesis)
+     - 30,436
+     - 33,414
+   * - Utilization at the floorplan
+     - 53.0%
+     - 58.6%
+   * - Global-route overflow after repair
+     - 24 (reserves 0.3, 0.15, 0.1)
+     - 67 (reserves 0.4, 0.25, 0.1)
+   * - Setup on global-route parasitics
+     - -1.159 ns
+     - -1.551 ns
+   * - Router markers
+     - 22,924 after pass 0 (stopped)
+     - 1,347 after pass 4
+   * - Latest ``clk_core`` sink, routed, slow corner
+     - 3.024 ns
+     - 3.116 ns
+   * - Macro leads, routed
+     - 0.756 to 0.854 ns
+     - 0.445 to 0.734 ns
+   * - Antenna nets
+     - 28
+     - 33
+
+Not run on R12: the ECO stage (the layout has not converged), DRC, LVS, IR drop, power, the Liberty views and a whole sign-off run.

@@ -2,9 +2,9 @@
 
 Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector images the wafer in swaths that overlap by two rows and labels defect blobs inside each swath. This block joins the blobs that cross each seam with a union-find over two SRAM label tables, merges their bounding box, pixel count, peak and region set at one root, and sends one record for every finished blob. It is built on IHP SG13G2 at 120 MHz with eight SRAM macros, and kept on sky130 as a synthesized reference from the same RTL.
 
-![Placed design after the tree and global route, run R12](runs/r12-placement.png)
+![Layout of run R12 after detailed-route pass 4](runs/r12-layout.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. After the RTL freeze the union queue and the resolver were cut for timing and the resolver got a record FIFO, which grew the netlist to 58.6% of the frozen outline's core. Run R12 takes that netlist through global route with 67 overflows and -1.551 ns of setup on global-route parasitics, and its detailed route went from 29,646 markers after the first pass to 2,776 after the fourth (R08: 22,924 after its only pass). The last whole sign-off run is R08, on the netlist before the cuts, so the sign-off figures below describe that older design. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. After the RTL freeze the union queue and the resolver were cut for timing and the resolver got a record FIFO, which grew the netlist to 58.6% of the frozen outline's core. Run R12 takes that netlist through global route with 67 overflows and -1.551 ns of setup on global-route parasitics, and its detailed route went from 29,646 markers after the first pass to 1,347 after pass 4 (R08: 22,924 after its only pass). The router's continuation from there was stopped for time. The last whole sign-off run is R08, on the netlist before the cuts, so the sign-off figures below describe that older design. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -37,8 +37,8 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -1.551 ns on global-route parasitics, union queue filter (R12); -2.650 ns at sign-off (R08) | R12, R08 sign-off |
 | `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.054 ns on the register-port crossing bound | R08 sign-off |
 | Hold, fast corner, func and shift | >= 0 | +0.02 ns after the tree (R12); -0.011 ns at sign-off (R08) | R12, R08 sign-off |
-| `clk_core` insertion delay | <= 2.7 ns at every sink | 2.02 ns latest register sink after the tree, placement parasitics, `sg13g2_buf_16` at the pin (R12); 3.024 ns routed (R08) | R12, R08 `scripts/check_clocks.tcl` |
-| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.36 to 0.45 ns after the tree; 0.02 to 0.41 ns on global-route parasitics (R12) | R12 |
+| `clk_core` insertion delay | <= 2.7 ns at every sink | 3.116 ns latest, 2.399 ns mean, routed, slow corner, `sg13g2_buf_2` at the pin (R12); 3.024 ns (R08) | R12, R08 `scripts/check_clocks.tcl` |
+| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.445 to 0.576 ns at six pins, 0.73 ns at seam bank 0's pair, routed | R12 `scripts/check_clocks.tcl` |
 | Clock slew at typical | <= 150 ps | 277.76 ps at 14 of 4,237 clock pins | R08 sign-off |
 | Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload` |
 | Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
@@ -47,8 +47,8 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts (68.3% after the tree and repair) | R08, R12 |
 | Local density | below 65% in every region | 68.1% centre column, 68.8% and 67.7% band inner ends at global placement; up to 82.6% after repair | R12 |
 | Global-route overflow | 0 | 67 after repair (reserves 0.4, 0.25, 0.1) | R12 |
-| Detailed route | no markers | 2,776 after the fourth pass (29,646 after the first) | R12 |
-| Antennas | none | 28 nets | R08 sign-off |
+| Detailed route | no markers | 1,347 after pass 4 (29,646 after pass 0), in three dense spots of the centre | R12 |
+| Antennas | none | 33 nets on the pass-4 layout, no antenna round run (R12); 28 (R08) | R12, R08 sign-off |
 | Slew, capacitance and fanout | within Liberty and SDC limits | 178 slew, 77 capacitance and 2 fanout pins over at the slow corner | R08 sign-off |
 | Static IR drop | <= 2% per rail | 0.11% VDD, 0.10% VSS (feed points of an assumed chip grid) | R08 sign-off |
 | DRC, LVS | clean | DRC 5,061 markers, LVS 1,483 shorts, all at router markers | R08 sign-off |
@@ -74,7 +74,7 @@ Open, with the figures above:
 
 * Setup in the union queue filter's one-cycle loop (compares against three sets of earlier pairs, then the survivor mask), 25 to 32 levels on routed wires.
 * Density: the netlist grew inside the frozen outline, and no placement met both 65% everywhere and a routable global route (R11).
-* Detailed routing had not ended when these records were written, so DRC, LVS, antennas and a sign-off run on the current design are not yet done.
+* Detailed routing has not been run to its end on the current design, so DRC, LVS, antenna repair and a whole sign-off run on it are not yet done.
 * The clock ports carry `sg13g2_buf_2` as the locked limits fix, which adds about 0.35 ns to every insertion figure.
 
 ## Release 1.0
