@@ -139,4 +139,23 @@ Before and after
      - 28
      - 33
 
-Not run on R12: the ECO stage (the layout has not converged), DRC, LVS, IR drop, power, the Liberty views and a whole sign-off run.
+Sign-off items on the pass-4 layout
+-----------------------------------
+
+``signoff run signoff/hosta_sst.toml --only parasitics,corners,sdc,constrained,exceptions,slack,clocks,electrical,antenna,routing -j 12`` on the final views of ``build/r12b`` (copied into ``build/hosta_sst/final``), both modes, three corners:
+
+.. code-block:: text
+
+   PASS  parasitics, corners, sdc, constrained, exceptions
+   fail setup/func/slow_1p08V_125C: -4.5399 ns, u_compare.new_labels[25]_reg/Q to u_union_queue.held_mask[8]_reg/D; 447 of 10044 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.050844 ns, u_seam_buffer.g_entry[4].word[105]_reg/Q to u_compare.lane_valid[18]_reg/SCD; 6 endpoints
+   fail setup/shift/slow_1p08V_125C: -0.097738 ns, u_cfg_port.core_address[2]_reg/Q to u_regs.core_read_data[19]_reg/D; 1 endpoint
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.51185 ns (at most 0.5), u_seam_buffer.capture0[113]_reg/CLK
+   fail slew/func/typ_1p20V_25C: 471.98 ps (at most 150), u_compare.first_lanes[21]_reg/CLK; 73 of 4739 pins over
+   fail slew/func/slow_1p08V_125C: 283 pins over; worst u_union_queue.g13702/A 6.164 ns
+   fail capacitance/func/slow_1p08V_125C: 86 pins over; worst u_seam_buffer.capture0[97]_reg/Q 590.2 fF
+   fail nets: 33 nets break an antenna rule, worst ratio 218.03
+
+The setup figure is on the wires of a layout with 1,347 open markers and no ECO. The filter loop, which read -1.551 ns on global-route parasitics, reads -4.540 ns extracted, and the worst slew pins are in the same filter logic, so the detours around the dense centre cost more than the global router saw.
+
+Not run on R12: the ECO stage (the layout has not converged), DRC, LVS, IR drop, power, the Liberty views, gate simulation, equivalence and a whole sign-off run.
