@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Layout of run R12 after detailed-route pass 4](runs/r12-layout.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. After the RTL freeze the union queue and the resolver were cut for timing and the resolver got a record FIFO, which grew the netlist to 58.6% of the frozen outline's core. Run R12 takes that netlist through global route with 67 overflows and -1.551 ns of setup on global-route parasitics, and its detailed route went from 29,646 markers after the first pass to 1,347 after pass 4 (R08: 22,924 after its only pass). The router's continuation from there was stopped for time. The last whole sign-off run is R08, on the netlist before the cuts, so the sign-off figures below describe that older design. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. After the RTL freeze the union queue and the resolver were cut for timing and the resolver got a record FIFO, which grew the netlist to 58.6% of the frozen outline's core. Run R12 takes that netlist through global route with 67 overflows and -1.551 ns of setup on global-route parasitics, and its detailed route went from 29,646 markers after the first pass to 1,347 after pass 4 (R08: 22,924 after its only pass). The router's continuation from there was stopped for time. Sign-off's timing, clock, electrical and antenna items were run on R12's pass-4 layout; the last whole sign-off run is R08, on the netlist before the cuts, and its figures for DRC, LVS, IR drop and power describe that older design. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -34,12 +34,12 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -1.551 ns on global-route parasitics, union queue filter (R12); -2.650 ns at sign-off (R08) | R12, R08 sign-off |
-| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.054 ns on the register-port crossing bound | R08 sign-off |
-| Hold, fast corner, func and shift | >= 0 | +0.02 ns after the tree (R12); -0.011 ns at sign-off (R08) | R12, R08 sign-off |
+| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -4.540 ns, 447 endpoints, union queue filter loop, on the unconverged pass-4 wires (R12); -1.551 ns on global-route parasitics (R12) | R12 sign-off items |
+| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.098 ns, 1 endpoint, register-port crossing bound of 8.333 ns | R12 sign-off items |
+| Hold, fast corner, func and shift | >= 0 | -0.051 ns, 6 endpoints (seam buffer to comparator scan inputs) | R12 sign-off items |
 | `clk_core` insertion delay | <= 2.7 ns at every sink | 3.116 ns latest, 2.399 ns mean, routed, slow corner, `sg13g2_buf_2` at the pin (R12); 3.024 ns (R08) | R12, R08 `scripts/check_clocks.tcl` |
 | Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.445 to 0.576 ns at six pins, 0.73 ns at seam bank 0's pair, routed | R12 `scripts/check_clocks.tcl` |
-| Clock slew at typical | <= 150 ps | 277.76 ps at 14 of 4,237 clock pins | R08 sign-off |
+| Clock slew at typical | <= 150 ps | 471.98 ps at 73 of 4,739 clock pins; port skew 0.512 ns at one register against 0.5 ns | R12 sign-off items |
 | Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload` |
 | Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
 | Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
@@ -48,8 +48,8 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | Local density | below 65% in every region | 68.1% centre column, 68.8% and 67.7% band inner ends at global placement; up to 82.6% after repair | R12 |
 | Global-route overflow | 0 | 67 after repair (reserves 0.4, 0.25, 0.1) | R12 |
 | Detailed route | no markers | 1,347 after pass 4 (29,646 after pass 0), in three dense spots of the centre | R12 |
-| Antennas | none | 33 nets on the pass-4 layout, no antenna round run (R12); 28 (R08) | R12, R08 sign-off |
-| Slew, capacitance and fanout | within Liberty and SDC limits | 178 slew, 77 capacitance and 2 fanout pins over at the slow corner | R08 sign-off |
+| Antennas | none | 33 nets, worst ratio 218.03, no antenna round run | R12 sign-off items |
+| Slew, capacitance and fanout | within Liberty and SDC limits | 283 slew and 86 capacitance pins over at the slow corner | R12 sign-off items |
 | Static IR drop | <= 2% per rail | 0.11% VDD, 0.10% VSS (feed points of an assumed chip grid) | R08 sign-off |
 | DRC, LVS | clean | DRC 5,061 markers, LVS 1,483 shorts, all at router markers | R08 sign-off |
 | Power, workload | recorded | 23.6 mW at the typical corner | R08 sign-off |
