@@ -155,6 +155,7 @@ Sign-off items on the pass-4 layout
    fail slew/func/slow_1p08V_125C: 283 pins over; worst u_union_queue.g13702/A 6.164 ns
    fail capacitance/func/slow_1p08V_125C: 86 pins over; worst u_seam_buffer.capture0[97]_reg/Q 590.2 fF
    fail nets: 33 nets break an antenna rule, worst ratio 218.03
+   routing: Short/Metal2 710, Metal_Spacing/Metal2 428, Short/Metal3 71, Short/Metal4 28, Metal_Spacing/Metal3 15, Metal_Spacing/Metal4 12, Short/Metal5 5
 
 The setup figure is on the wires of a layout with 1,347 open markers and no ECO. The filter loop, which read -1.551 ns on global-route parasitics, reads -4.540 ns extracted, and the worst slew pins are in the same filter logic, so the detours around the dense centre cost more than the global router saw.
 
