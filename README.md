@@ -47,7 +47,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts (68.3% after the tree and repair) | R08, R12 |
 | Local density | below 65% in every region | 68.1% centre column, 68.8% and 67.7% band inner ends at global placement; up to 82.6% after repair | R12 |
 | Global-route overflow | 0 | 67 after repair (reserves 0.4, 0.25, 0.1) | R12 |
-| Detailed route | no markers | 1,347 after pass 4 (29,646 after pass 0), in three dense spots of the centre | R12 |
+| Detailed route | no markers | 1,347 after pass 4 (29,646 after pass 0), in three dense spots of the centre; 1,269 in signoff's router check | R12 |
 | Antennas | none | 33 nets, worst ratio 218.03, no antenna round run | R12 sign-off items |
 | Slew, capacitance and fanout | within Liberty and SDC limits | 283 slew and 86 capacitance pins over at the slow corner | R12 sign-off items |
 | Static IR drop | <= 2% per rail | 0.11% VDD, 0.10% VSS (feed points of an assumed chip grid) | R08 sign-off |
