@@ -107,7 +107,7 @@ $(RUN)/4_place.odb: $(RUN)/4_place.inputs
 	  || { tail -20 $(RUN)/4_place.log; exit 1; }
 
 # CLOCK TREE
-TREE_INPUTS = flow/cts.tcl flow/fences.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_place.odb
+TREE_INPUTS = flow/cts.tcl flow/clock_gates.tcl flow/fences.tcl $(FUNC_SDC) $(COMMON) $(RUN)/4_place.odb
 $(RUN)/5_1_tree.inputs: $(TREE_INPUTS) FORCE
 	$(call stamp,$(TREE_INPUTS))
 $(RUN)/5_1_tree.odb: $(RUN)/5_1_tree.inputs

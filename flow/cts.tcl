@@ -23,13 +23,21 @@ foreach iterm $macro_pins {
 }
 puts "CTS [llength $macro_pins] macro clock pins taken off clk_core"
 
+source flow/clock_gates.tcl
+clone_clock_gates
+legalize_new_cells
+global_connect
+
 # REGISTER TREE
 # The Liberty fanout limit of 8 binds the tree as well, so leaf clusters hold
-# at most 8 sinks. Clock nets keep the default rule, because repair after
+# at most 8 sinks. The tree is built on the two root nets only: the clock
+# gate clones drive their registers directly, and are clustered with the
+# registers as sinks of the one tree. Without the list the builder put
+# three buffers behind each of the 408 gates. Clock nets keep the default rule, because repair after
 # a tree with non-default rules stops on ODB-0445.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets -clk_nets {clk_core clk_cfg}
 
 # FANOUT OF TREE BUFFERS
 # The builder left the root of the small clk_cfg tree with 16 loads in R08.

@@ -39,4 +39,22 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_new_cells seam
 legalize_new_cells
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $run_dir/congestion_timing.rpt -verbose
+
+# SECOND REPAIR
+# The second route moves nets that the first repair judged on the first
+# route's wires. In R12 nothing was repaired after it, and the antenna stage
+# read a nor4_1 on the worst path driving 0.168 pF with a 4.3 ns slew. The
+# repair is run once more on the second route's parasitics, and the design
+# routed a third time.
+estimate_parasitics -global_routing
+set timing_report $run_dir/groute_timing_second.rpt
+set timing_stage "second global route before its repair"
+source flow/report_timing.tcl
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -max_passes 5000
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+adopt_new_cells seam
+legalize_new_cells
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $run_dir/congestion_timing.rpt -verbose
 write_db $run_dir/6_1_repaired.odb

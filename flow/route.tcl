@@ -6,9 +6,12 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTE
 # Signals stay on Metal2 to Metal5, and the thread count is pinned. The
-# router stops after its fourth repair pass and goes on to its end only
-# with few markers left, because passes that leave thousands of markers
-# take 10 to 20 minutes each (R08, R12).
+# router runs to its own end in one call. In R12 a second call from the
+# wires of pass 4 counted 2,695 markers at its start where pass 4 had ended
+# at 1,347, so the passes are no longer split. A run whose pass 4 leaves
+# thousands of markers is stopped by hand (R08, R12: passes of 10 to 20
+# minutes each). ROUTE_STOP_AT_FOURTH ends the call after pass 4 for
+# experiments and skips the antenna rounds.
 set_thread_count 14
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 proc marker_count {report} {
@@ -18,17 +21,13 @@ proc marker_count {report} {
   return $count
 }
 
-detailed_route -output_drc $run_dir/7_route_drc.rpt -droute_end_iter 4 -verbose 1
-set markers [marker_count $run_dir/7_route_drc.rpt]
-puts "ROUTE markers after the fourth pass $markers"
-# ROUTE_STOP_AT_FOURTH keeps the layout after pass four, with no antenna round.
-if {$markers > 0 && $markers <= 3000 && ![info exists ::env(ROUTE_STOP_AT_FOURTH)]} {
+if {[info exists ::env(ROUTE_STOP_AT_FOURTH)]} {
+  detailed_route -output_drc $run_dir/7_route_drc.rpt -droute_end_iter 4 -verbose 1
+} else {
   detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
-  set markers [marker_count $run_dir/7_route_drc.rpt]
-  puts "ROUTE markers at the router's end $markers"
-} elseif {$markers > 3000} {
-  puts "ROUTE not converged: $markers markers after the fourth pass, detailed routing stopped"
 }
+set markers [marker_count $run_dir/7_route_drc.rpt]
+puts "ROUTE markers at the router's end $markers"
 write_db $run_dir/7_1_droute.odb
 
 # ANTENNAS

@@ -1,0 +1,105 @@
+# CLOCK GATE CLONES
+# Synthesis gives each enable one clock gate, and the widest of them clock
+# 442 (union queue pending beat), 347 (counted beat) and 186 registers
+# (comparator stages). The tree builder put a four-level tree of its own
+# behind each such gate and could not balance it with the register tree: in
+# R12, on global-route parasitics, the comparator's second stage was clocked
+# at 2.64 ns against 1.92 ns at the union queue's held mask, and that 0.72 ns
+# went straight into the worst setup path. The register tree also took two
+# delay buffers (0.37 ns) towards those deep branches.
+# Here every gate with more than clock_gate_group registers is cloned, one
+# clone for each compact group of registers, so that each gate drives a
+# leaf-sized net and sits where a leaf buffer would. The clones share the
+# original's clock, enable and test enable. Groups come from halving each
+# set of registers across its longer side until it is small enough.
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_group 6
+
+proc clock_gate_split {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  # Halves of whole groups, so that no group ends up with one or two loads.
+  set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+  set first [expr {(($groups + 1) / 2) * [llength $sorted] / $groups}]
+  return [concat [clock_gate_split [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+    [clock_gate_split [lrange $sorted $first end] $limit]]
+}
+
+proc clone_clock_gates {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_gate_master]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master} {
+      lappend gates $inst
+    }
+  }
+  set cloned 0
+  set clones 0
+  foreach gate $gates {
+    set out [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $::clock_gate_group} {
+      continue
+    }
+    incr cloned
+    set groups [clock_gate_split $loads $::clock_gate_group]
+    set inputs {}
+    foreach pin {CLK GATE SCE} {
+      lappend inputs $pin [[$gate findITerm $pin] getNet]
+    }
+    set number 0
+    foreach group [lrange $groups 1 end] {
+      incr number
+      set name "[$gate getName]_clone$number"
+      set clone [odb::dbInst_create $block $master $name]
+      foreach {pin net} $inputs {
+        [$clone findITerm $pin] connect $net
+      }
+      set net [odb::dbNet_create $block "[$out getName]_clone$number"]
+      $net setSigType [$out getSigType]
+      [$clone findITerm GCLK] connect $net
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $net
+        incr x $load_x
+        incr y $load_y
+      }
+      $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $clone setPlacementStatus PLACED
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] addInst $clone
+      }
+      incr clones
+    }
+    # The original keeps the first group and moves to its centre.
+    set x 0
+    set y 0
+    foreach load [lindex $groups 0] {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set size [llength [lindex $groups 0]]
+    $gate setLocation [expr {$x / $size}] [expr {$y / $size}]
+  }
+  puts "CTS cloned $cloned clock gates into $clones more, at most $::clock_gate_group registers each"
+}
