@@ -99,9 +99,8 @@ if {[llength $lead_changes] > 0} {
 }
 
 # REPAIR ON THE ROUTED DATABASE
-# Cells that the repair leaves alone are locked, so that legalization moves
-# only new and resized cells. Every net whose pins change loses its wires
-# and is routed again, and the router then checks the whole block.
+# Every net whose pins change, or whose cells move, loses its wires and is
+# routed again, and the router then checks the whole block.
 if {$needed} {
   # Every net's pins, and every cell's master and place, before the repair
   proc net_pins {net} {
@@ -142,22 +141,18 @@ if {$needed} {
   remove_buffer_chains
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 
+  # Nothing is locked: with every unchanged cell locked, seven upsized
+  # comparator registers found no site (DPL-0036 on R12's layout). A cell
+  # that legalization moves changes its nets' pins, so they are routed again.
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
       lappend moved $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
     }
   }
   adopt_new_cells seam
   legalize_new_cells
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
 
   # A net is routed again when its pins, or the master or place of a cell on
   # it, changed. Pin swaps and removed buffers change a net without adding a

@@ -27,10 +27,9 @@ source flow/buffer_chains.tcl
 # the centre column and the band inner ends to 68 to 69%, against 63% or
 # less without it at a target of 0.62, but that spread placement (R11)
 # moved the comparator into seam bank 0's channel and overflowed there.
-# The timing mode weights the nets of the worst paths. Without it (R12) the
-# filter's label compares spread over the union queue region: one nor4_1
-# there drove 0.168 pF at global route and 0.241 pF extracted, 3.4 and
-# 4.7 ns of the worst path.
+# The timing mode is left off. Its resizer stops on this netlist with
+# RSZ-2008 (buffering pin u_regs.g163/Y: wire step options empty), with
+# and without keeping its changes.
 if {$step eq "global"} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -53,7 +52,7 @@ if {$step eq "global"} {
     $inst setPlacementStatus FIRM
   }
   source flow/layer_reserve.tcl
-  global_placement -density 0.66 -max_phi_coef 1.02 -routability_driven -timing_driven
+  global_placement -density 0.66 -max_phi_coef 1.02 -routability_driven
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
