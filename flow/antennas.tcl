@@ -152,4 +152,4 @@ foreach net_name {VDD VSS} {
   }
 }
 close $outline
-puts [exec $::env(PYTHON_EXE) flow/congestion_map.py $run_dir/outline.txt $run_dir/congestion.rpt $run_dir/congestion.png]
+puts [exec $::env(PYTHON_EXE) flow/congestion_map.py $run_dir/outline.txt $run_dir/congestion_final.rpt $run_dir/congestion.png]

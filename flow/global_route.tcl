@@ -10,8 +10,18 @@ read_sdc constraints/hosta_sst.func.sdc
 source flow/scan_free.tcl
 
 # GLOBAL ROUTE
+# The router writes its congestion report only when overflow is left, so a
+# route without overflow leaves an empty report in place of an older one.
+proc route_with_report {report} {
+  file delete $report
+  global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $report -verbose
+  if {![file exists $report]} {
+    close [open $report w]
+  }
+}
+
 source flow/layer_reserve.tcl
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $run_dir/congestion.rpt -verbose
+route_with_report $run_dir/congestion.rpt
 estimate_parasitics -global_routing
 set timing_report $run_dir/groute_timing_before.rpt
 set timing_stage "global route before repair"
@@ -38,7 +48,7 @@ remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_new_cells seam
 legalize_new_cells
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $run_dir/congestion_timing.rpt -verbose
+route_with_report $run_dir/congestion_second.rpt
 
 # SECOND REPAIR
 # The second route moves nets that the first repair judged on the first
@@ -56,5 +66,5 @@ remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 adopt_new_cells seam
 legalize_new_cells
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $run_dir/congestion_timing.rpt -verbose
+route_with_report $run_dir/congestion_final.rpt
 write_db $run_dir/6_1_repaired.odb

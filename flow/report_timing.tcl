@@ -40,4 +40,27 @@ foreach entry [lrange [lsort -real -index 0 $ends] 0 19] {
   puts $report [format "%4d %8.3f %6d  %-14s %-14s %-8s  %s -> %s" [incr rank] [expr {$slack * 1e9}] \
     [expr {[llength $pins] / 2}] [unit_of $start] [unit_of $finish] $clock $start $finish]
 }
+
+# WORST SLACK BY UNIT
+# Taken at each unit's register data pins, in ns as the timer reports them,
+# with the number of pins on the worst path into the unit.
+set unit_worst {}
+foreach pin [all_registers -data_pins] {
+  set unit [unit_of [get_full_name $pin]]
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    continue
+  }
+  if {![dict exists $unit_worst $unit] || $slack < [lindex [dict get $unit_worst $unit] 0]} {
+    dict set unit_worst $unit [list $slack [get_full_name $pin]]
+  }
+}
+puts $report ""
+puts $report [format "%-14s %8s %6s  %s" unit slack levels endpoint]
+foreach unit [lsort [dict keys $unit_worst]] {
+  lassign [dict get $unit_worst $unit] slack endpoint
+  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+  set levels [expr {$path eq "" ? 0 : [llength [[$path path] pins]] / 2}]
+  puts $report [format "%-14s %8.3f %6d  %s" $unit $slack $levels $endpoint]
+}
 close $report
