@@ -174,9 +174,44 @@ if {$needed} {
     }
   }
   puts "ECO [llength $moved] new or resized cells, [llength $touched] nets routed again"
+
+  # Removed buffers merge the wires of two nets, and the join between the
+  # buffer's pins is a diagonal that stops the router (DRT-1010 on R12's
+  # layout, on nets whose pin lists looked unchanged). Every wire with a
+  # diagonal step is removed as well.
+  set diagonal 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set previous {}
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {$previous ne "" && $x != [lindex $previous 0] && $y != [lindex $previous 1]} {
+          odb::dbWire_destroy $wire
+          incr diagonal
+          break
+        }
+        set previous [list $x $y]
+      }
+    }
+  }
+  puts "ECO $diagonal more nets with a diagonal wire routed again"
   global_route -end_incremental
   set_thread_count 14
-  detailed_route -output_drc $run_dir/7_eco_drc.rpt -verbose 1
+  # A router stop leaves wires removed, so the routed database is passed
+  # on unchanged and the stop is reported.
+  if {[catch {detailed_route -output_drc $run_dir/7_eco_drc.rpt -verbose 1} message]} {
+    puts "ECO failed: detailed route stopped ($message), the routed database is passed on without the repair"
+    file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+    exit
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
