@@ -175,10 +175,10 @@ if {$needed} {
   }
   puts "ECO [llength $moved] new or resized cells, [llength $touched] nets routed again"
 
-  # Removed buffers merge the wires of two nets, and the join between the
-  # buffer's pins is a diagonal that stops the router (DRT-1010 on R12's
-  # layout, on nets whose pin lists looked unchanged). Every wire with a
-  # diagonal step is removed as well.
+  # The router's reader pairs the start of a path with the point after a
+  # turn when that point carries an extension, and then stops on a diagonal
+  # that the database does not hold (DRT-1010 on R12's layout after the
+  # repair). Every wire with such a turn, or with a diagonal, is removed too.
   set diagonal 0
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
@@ -188,21 +188,32 @@ if {$needed} {
     }
     $decoder begin $wire
     set previous {}
+    set direction ""
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
         set previous {}
-      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint] x y
-        if {$previous ne "" && $x != [lindex $previous 0] && $y != [lindex $previous 1]} {
+        set direction ""
+        continue
+      }
+      if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if {$previous ne ""} {
+        lassign $previous previous_x previous_y
+        set step [expr {$x == $previous_x ? "vertical" : "horizontal"}]
+        if {($x != $previous_x && $y != $previous_y)
+            || ($direction ne "" && $step ne $direction && $opcode == $odb::dbWireDecoder_POINT_EXT)} {
           odb::dbWire_destroy $wire
           incr diagonal
           break
         }
-        set previous [list $x $y]
+        set direction $step
       }
+      set previous [list $x $y]
     }
   }
-  puts "ECO $diagonal more nets with a diagonal wire routed again"
+  puts "ECO $diagonal more nets with a diagonal or an extended turn routed again"
   global_route -end_incremental
   set_thread_count 14
   # A router stop leaves wires removed, so the routed database is passed
