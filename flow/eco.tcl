@@ -10,11 +10,12 @@ read_sdc constraints/hosta_sst.func.sdc
 source flow/scan_free.tcl
 
 # EXTRACTED PARASITICS
-# The kit's rules, as sign-off extracts them, for both corners.
-proc extract_both {spef} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef
+# The kit's rules, as sign-off extracts them, for both corners. The routed
+# database is extracted in a session of its own (flow/extract.tcl): on R12's
+# layout an extraction in this session rewrote the wires of 2,442 nets into
+# paths that the router's reader took for diagonals, and the ECO's detailed
+# route stopped on DRT-1010.
+proc read_extracted {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -52,7 +53,10 @@ proc eco_figures {stage} {
   return [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
 }
 
-extract_both $run_dir/eco_before.spef
+set ::env(EXTRACT_DB) $run_dir/7_route.odb
+set ::env(EXTRACT_SPEF) $run_dir/eco_before.spef
+exec openroad -no_init -exit flow/extract.tcl > $run_dir/7_eco_extract.log 2>@1
+read_extracted $run_dir/eco_before.spef
 set needed [eco_figures "routed"]
 
 # An ECO fixes the last violations of a routed layout. On one whose detailed
@@ -177,8 +181,8 @@ if {$needed} {
 
   # The router's reader pairs the start of a path with the point after a
   # turn when that point carries an extension, and then stops on a diagonal
-  # that the database does not hold (DRT-1010 on R12's layout after the
-  # repair). Every wire with such a turn, or with a diagonal, is removed too.
+  # that the database does not hold (DRT-1010). Every wire with such a turn,
+  # or with a diagonal, is removed too.
   set diagonal 0
   set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
@@ -226,7 +230,10 @@ if {$needed} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  extract_both $run_dir/eco_after.spef
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $run_dir/eco_after.spef
+  read_extracted $run_dir/eco_after.spef
   eco_figures "after repair"
 }
 
