@@ -63,12 +63,12 @@ The last column names the testbench run (``+test=NAME`` of ``tb/hosta_sst_tb.sv`
      - the seam channels, the incoming beat and the 432 request wires all cross the west middle band's east edge, using about 72% of its tracks
      - serious
      - comparator, filter and queue form one central region into which the seam channels open
-     - run records R01 (71,200 overflow, the failing case seen), R06 (overflow 1 without a clock tree) and R08 (24 after the tree and repair, 31,597 router markers after the first detailed-route pass); setup in the union queue's 36 to 39 level ``held_mask`` paths is still open (-1.159 ns at global route in R08)
+     - run records R01 (71,200 overflow, the failing case seen), R06 (overflow 1 without a clock tree) and R08 (24 after the tree and repair, 31,597 router markers after the first detailed-route pass) and R13 (no overflow at the first global route, 9 after the third; the union queue filter, -1.551 ns at global route in R12, no longer among the 20 worst paths there)
    * - DR-11
      - engine, merger and resolver (about 6,000 cells) in the east middle band reach 73 to 92% local density
      - serious
      - engine in the north-east channel, record merge in the south-east channel, resolver and output slice in the east band, each region below about 65%
-     - run records R01 and R06: every fence below 65% at global placement (CI check). After the tree and repair (R08) the input fence reads 71.0% and the west band's inner end 73.0%, and the design routed (*open* above 65%)
+     - run records R01 and R06: every fence below 65% at global placement (CI check). After the tree and repair the input fence reads 71.0% and the west band's inner end 73.0% (R08), and in R13 the resolver, merge and equivalence fences 67.0%, 67.3% and 63.9% and the east band's inner end 73.6% (*open* above 65%)
    * - DR-12
      - most SRAM ``VDD!`` stripes reach only 39 to 47 um from the pin edge, so a coarse core-wide Metal5 pitch misses them, and ``VDDARRAY!`` had no connection
      - minor

@@ -361,9 +361,11 @@ Clocks
 The tree is built in two parts:
 
 * The register tree is OpenROAD's balanced tree over every flop and clock gate, with leaf clusters of at most 8 sinks because of the kit's fanout limit of 8. Its leaves use ``sg13g2_buf_4``, since ``sg13g2_buf_16`` leaves added about 50,000 um2 to the fenced regions. Tree wires get a buffer every 200 um. With 100 um each level of the tree had two or three buffers in a row, and the deepest sinks had 16 stages. A tree net that is left with more than 8 loads is split over ``sg13g2_buf_8`` buffers of up to 8 loads each.
+* The macro branch starts at a ``sg13g2_buf_16`` under the clock pin and drives one ``sg13g2_buf_8`` for each macro pair, placed midway between the pair's clock pins in its channel. The macros' clock pins are taken off the register tree before it is built.
+
+Synthesis gives each enable one clock gate, and the widest clocked 442 registers. Before the tree is built, each gate with more than 6 registers is cloned, one clone for each compact group of up to 6, and the tree is built on the two root nets only, so that every gate sits where a leaf buffer would and drives its registers directly. Behind a single gate the tree builder had put a tree of its own, 0.72 ns deeper than the register tree (R12).
 
 Every port, the clock pins included, is timed with the ``sg13g2_buf_2`` driver that the specification's limits fix. On the clock pins that driver carries the wire to the tree roots, about 0.35 ns of every insertion figure in R08, which the chip's own tree, driving the pin harder, will not see.
-* The macro branch starts at a ``sg13g2_buf_16`` under the clock pin and drives one ``sg13g2_buf_8`` for each macro pair, placed midway between the pair's clock pins in its channel. The macros' clock pins are taken off the register tree before it is built.
 
 The macros must be clocked 0.3 to 0.6 ns before the registers that capture their read data, so that the read path gains that time from the address path, which has some 5 ns to spare. The flow measures the lead of every macro against the mean arrival at its capture registers and puts delay cells (``sg13g2_dlygate4sd1_1``) ahead of a pair's buffer until the lead is at most 0.45 ns. This is done after the tree on placement estimates, and the ECO stage retunes each pair on the extracted wires of the routed layout, removing or adding cells by the size of its miss. Routing moved the leads by 0.1 to 0.35 ns (R08, R12). Global-route parasitics are not used for this, because they put two R12 pairs at 0.12 and 0.02 ns that extraction put at 0.73 and 0.45 ns. ``scripts/check_clocks.tcl`` holds the final layout to the window and to the insertion cap at every sink.
 
