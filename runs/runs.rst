@@ -136,3 +136,13 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 29,646 router markers after pass 0, 1,347 after pass 4
      - 601,963 at the floorplan (58.6%), 700,912 after the tree and repair (68.3%)
      - r12-route
+   * - R13
+     - de89a5e RTL, flow of 8b18c1d (clean clone, ``make signoff``), ECO stage of 496731a
+     - detailed route to zero markers, ECO
+     - +0.040 placed, +0.021 after the tree, -1.644 routed before repair, -0.176 after (-0.015 on functional paths), -2.491 extracted after routing
+     - 0 placed, 0 after the tree, -100.6 before repair, -1.2 after
+     - +0.02 ns after the tree; -0.121 ns extracted after routing, fast corner
+     - 0 at the first route, 9 after the third
+     - 0 router markers after pass 14; signoff's router check passes
+     - 601,963 at the floorplan (58.6%), 691,408 after the tree and repair (67.3%)
+     - r13-release

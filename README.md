@@ -2,9 +2,9 @@
 
 Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector images the wafer in swaths that overlap by two rows and labels defect blobs inside each swath. This block joins the blobs that cross each seam with a union-find over two SRAM label tables, merges their bounding box, pixel count, peak and region set at one root, and sends one record for every finished blob. It is built on IHP SG13G2 at 120 MHz with eight SRAM macros, and kept on sky130 as a synthesized reference from the same RTL.
 
-![Layout of run R12 after detailed-route pass 4](runs/r12-layout.png)
+![Layout of run R13 after detailed routing](runs/r13-layout.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. After the RTL freeze the union queue and the resolver were cut for timing and the resolver got a record FIFO, which grew the netlist to 58.6% of the frozen outline's core. Run R12 takes that netlist through global route with 67 overflows and -1.551 ns of setup on global-route parasitics, and its detailed route went from 29,646 markers after the first pass to 1,347 after pass 4 (R08: 22,924 after its only pass). The router's continuation from there was stopped for time. Sign-off's timing, clock, electrical and antenna items were run on R12's pass-4 layout; the last whole sign-off run is R08, on the netlist before the cuts, and its figures for DRC, LVS, IR drop and power describe that older design. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. Run R13, one `make signoff` from a clean clone of commit 8b18c1d (fast-forwarded to 496731a before its ECO stage, see below), routed the full design to zero router markers for the first time: 28,248 markers after the first pass, none after pass 14, and signoff's router check passes on it. Cloned clock gates and a second global-route repair took setup on global-route parasitics from -1.551 ns (R12) to -0.015 ns on functional paths. On the extracted wires of the routed layout, before the ECO, setup still fails by -2.491 ns on the union queue filter's compare paths, where weak cells drive 100 to 190 fF, and the clock gate clones, which drive their registers directly, break the 150 ps clock slew limit at 1,131 pins. Density stays over 65% in the centre. The release run's sign-off had not ended when this was written, so the figures below come from signoff's items run on the routed layout, and DRC, LVS, IR drop and power are still R08's, on the netlist before the cuts. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -30,26 +30,26 @@ The outline at the freeze:
 
 ## Targets against results
 
-Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. R08 ran the netlist of commit 58d7255, R12 that of commit de89a5e.
+Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. R08 ran the netlist of commit 58d7255, R12 and R13 that of commit de89a5e. "R13 routed" is signoff's items run on R13's layout after detailed routing, before its antenna rounds and ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -4.540 ns, 447 endpoints, union queue filter loop, on the unconverged pass-4 wires (R12); -1.551 ns on global-route parasitics (R12) | R12 sign-off items |
-| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.098 ns, 1 endpoint, register-port crossing bound of 8.333 ns | R12 sign-off items |
-| Hold, fast corner, func and shift | >= 0 | -0.051 ns, 6 endpoints (seam buffer to comparator scan inputs) | R12 sign-off items |
-| `clk_core` insertion delay | <= 2.7 ns at every sink | 3.116 ns latest, 2.399 ns mean, routed, slow corner, `sg13g2_buf_2` at the pin (R12); 3.024 ns (R08) | R12, R08 `scripts/check_clocks.tcl` |
-| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.445 to 0.576 ns at six pins, 0.73 ns at seam bank 0's pair, routed | R12 `scripts/check_clocks.tcl` |
-| Clock slew at typical | <= 150 ps | 471.98 ps at 73 of 4,739 clock pins; port skew 0.512 ns at one register against 0.5 ns | R12 sign-off items |
+| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -2.491 ns, 391 endpoints, comparator's second stage into the union queue filter (R13 routed); -0.015 ns on functional paths at global route (R13) | R13 routed |
+| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.564 ns, 1 endpoint, register-port crossing bound of 8.333 ns | R13 routed |
+| Hold, every corner, func and shift | >= 0 | -0.121 ns at the fast corner, 68 endpoints (merge results into the record macros); -0.059 ns slow, -0.072 ns typical | R13 routed |
+| `clk_core` insertion delay | <= 2.7 ns at every sink | 3.288 ns latest (comparator's first stage behind a gate clone), 2.177 ns mean, slow corner, `sg13g2_buf_2` at the pin | R13 routed, `scripts/check_clocks.tcl` |
+| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.46 to 0.50 ns at the equivalence tables; 0.24 to 0.27 ns at seam bank 0 and the record macros, 1.04 to 1.06 ns at seam bank 1, before the ECO's retune | R13 routed, `scripts/check_clocks.tcl` |
+| Clock slew at typical | <= 150 ps | 819.32 ps, 1,131 of 4,739 clock pins, behind the gate clones; port skew 0.926 ns at 3 of 259 port registers against 0.5 ns | R13 routed |
 | Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload` |
 | Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
 | Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
 | Size | about 31,000 cells, 8 macros | 33,414 logic cells, 8 macros | synthesis of de89a5e |
-| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts (68.3% after the tree and repair) | R08, R12 |
-| Local density | below 65% in every region | 68.1% centre column, 68.8% and 67.7% band inner ends at global placement; up to 82.6% after repair | R12 |
-| Global-route overflow | 0 | 67 after repair (reserves 0.4, 0.25, 0.1) | R12 |
-| Detailed route | no markers | 1,347 after pass 4 (29,646 after pass 0), in three dense spots of the centre; 1,269 in signoff's router check | R12 |
-| Antennas | none | 33 nets, worst ratio 218.03, no antenna round run | R12 sign-off items |
-| Slew, capacitance and fanout | within Liberty and SDC limits | 283 slew and 86 capacitance pins over at the slow corner | R12 sign-off items |
+| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts (67.3% after the tree and repair) | R08, R13 |
+| Local density | below 65% in every region | 68.1% centre column, 68.8% and 67.7% band inner ends at global placement; up to 82.0% after repair | R13 |
+| Global-route overflow | 0 | 0 at the first route, 9 after the third | R13 |
+| Detailed route | no markers | 0 after pass 14; signoff's router check passes | R13 |
+| Antennas | none | 1 net after three antenna rounds (30 before them) | R13 `check_antennas` |
+| Slew, capacitance and fanout | within Liberty and SDC limits | 171 slew and 65 capacitance pins over at the slow corner | R13 routed |
 | Static IR drop | <= 2% per rail | 0.11% VDD, 0.10% VSS (feed points of an assumed chip grid) | R08 sign-off |
 | DRC, LVS | clean | DRC 5,061 markers, LVS 1,483 shorts, all at router markers | R08 sign-off |
 | Power, workload | recorded | 23.6 mW at the typical corner | R08 sign-off |
@@ -63,23 +63,24 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 ## Closed and open
 
-Closed since R08:
+Closed since R12:
 
-* The union queue's `held_mask` logic and compaction, and the resolver's held load, are cut in the RTL. A review of the changed specification (DR-20 to DR-28) found a halved walk rate, which the record FIFO restored, and the bench covers the resolve order and the walk rate.
-* The clock tree reaches its latest register sink at 2.02 ns after the tree instead of 2.69 ns, and the `clk_cfg` root keeps the fanout limit.
-* The kit's extraction rules are copied as a file and read by every stage. The hand-off views have their own model SDC without a driver, one session a corner, and are compared with the block's own timing.
-* Global-route reserves that the router's first passes bear out, a marker map by zone, and a detailed route that goes on to its end when few markers are left.
+* Detailed routing runs to its end in one call and leaves no marker (R13, 14 passes in 1 h 55 min at 14 threads), and signoff's router check passes. Three antenna rounds took 30 nets to one.
+* Each clock gate with more than 6 registers is cloned per group before the tree, so gated registers are no longer clocked 0.72 ns after the others at the tree stage.
+* Global route starts without overflow, and a second repair after the second route takes setup on global-route parasitics to -0.015 ns on functional paths.
+* The ECO stage extracts in a session of its own and reroutes every wire that the router's reader would misread, after its route had stopped on DRT-1010 on R12's layout.
 
 Open, with the figures above:
 
-* Setup in the union queue filter's one-cycle loop (compares against three sets of earlier pairs, then the survivor mask), 25 to 32 levels on routed wires.
-* Density: the netlist grew inside the frozen outline, and no placement met both 65% everywhere and a routable global route (R11).
-* Detailed routing has not been run to its end on the current design, so DRC, LVS, antenna repair and a whole sign-off run on it are not yet done.
-* The clock ports carry `sg13g2_buf_2` as the locked limits fix, which adds about 0.35 ns to every insertion figure.
+* Setup on extracted wires in the union queue filter's compare paths (the comparator's second stage into `held_mask`), which global route underestimates by about 2 ns.
+* Clock slew behind the clock gate clones, which drive up to 6 registers with the kit's only gate size, and the insertion and port skew of the comparator's gated stages.
+* Hold at the merge unit's record macros, the shift-mode crossing bound, slew and capacitance pins, and one antenna net.
+* Density: 67.3% of the core after the tree and repair, so no region split can hold all under 65%.
+* DRC, LVS, IR drop, power, gate simulation and equivalence on the current netlist: part of the release run's sign-off, which had not ended.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs one `make signoff` from a clean checkout of the current design, and that run has not been made. The hand-off views build with `make views` (built on R08's database during development, see `runs/views-comparison.rst`).
+Release 1.0 has not been made. The release run (R13) is `make signoff` in a clean clone of commit 8b18c1d with an empty `build/`. Before its ECO stage started, the clone was fast-forwarded to commit 496731a, which changes only the ECO stage (`flow/eco.tcl`, the new `flow/extract.tcl` and its line in the `Makefile`), so the stages before it were not rebuilt. Its sign-off had not ended when this was written. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with that run complete.
 
 ## Layout of the repository
 
