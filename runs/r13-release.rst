@@ -1,7 +1,7 @@
 R13: cloned clock gates, a second global-route repair, the release run
 ======================================================================
 
-R13 is the netlist of R12 (RTL of commit de89a5e, no RTL change since) with three flow changes, run as the release: one ``make signoff`` from a clean clone of commit 8b18c1d, with an empty ``build/``. Slow corner, ``func`` mode, 8 threads up to global route and 14 for detailed routing.
+R13 is the netlist of R12 (RTL of commit de89a5e, no RTL change since) with the flow changes below, run as the release: one ``make signoff`` from a clean clone of commit 8b18c1d, with an empty ``build/``. Before its ECO stage started, the clone was fast-forwarded to commit 496731a, which changes only that stage, and the content stamps left every earlier stage as it was. Slow corner, ``func`` mode, 8 threads up to global route and 14 for detailed routing. Four earlier starts stopped: one on RSZ-2008 in timing-driven placement, one in the antenna stage, which read a congestion report that a route without overflow does not write, and two that were stopped in global route to take in fixes of the ECO stage.
 
 What changed, and why
 ---------------------
@@ -163,7 +163,7 @@ The mean insertion fell from 2.399 ns (R12) to 2.177 ns, and the latest sink is 
 ECO and the rest of the release run
 -----------------------------------
 
-The ECO stage read the extracted wires of the routed layout (after the antenna rounds) as ``setup -1.790 ns, hold -0.354 ns, slew 81, capacitance 28, fanout 5``, retuned three macro pairs, and repaired 245 cells. 1,683 nets lost their wires, and no wire needed removal for the router's reader, since extraction now runs in its own session. Its detailed route was still in its first pass when this record was written, so the repaired figures, the views, the sign-off run with DRC, LVS, IR drop and power, and the project's own scripts on the final layout are not in this record.
+The ECO stage read the extracted wires of the routed layout (after the antenna rounds) as ``setup -1.790 ns, hold -0.354 ns, slew 81, capacitance 28, fanout 5``, retuned three macro pairs, and repaired 245 cells. 1,683 nets lost their wires, and no wire needed removal for the router's reader, since extraction now runs in its own session. The run was stopped during the first pass of that detailed route, because the session had no time left for the views and the sign-off run after it. The repaired figures, the views, the sign-off run with DRC, LVS, IR drop and power, and the project's own scripts on the final layout are therefore not in this record.
 
 Before and after
 ----------------

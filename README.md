@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Layout of run R13 after detailed routing](runs/r13-layout.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. Run R13, one `make signoff` from a clean clone of commit 8b18c1d (fast-forwarded to 496731a before its ECO stage, see below), routed the full design to zero router markers for the first time: 28,248 markers after the first pass, none after pass 14, and signoff's router check passes on it. Cloned clock gates and a second global-route repair took setup on global-route parasitics from -1.551 ns (R12) to -0.015 ns on functional paths. On the extracted wires of the routed layout, before the ECO, setup still fails by -2.491 ns on the union queue filter's compare paths, where weak cells drive 100 to 190 fF, and the clock gate clones, which drive their registers directly, break the 150 ps clock slew limit at 1,131 pins. Density stays over 65% in the centre. The release run's sign-off had not ended when this was written, so the figures below come from signoff's items run on the routed layout, and DRC, LVS, IR drop and power are still R08's, on the netlist before the cuts. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. Run R13, one `make signoff` from a clean clone of commit 8b18c1d (fast-forwarded to 496731a before its ECO stage, see below), routed the full design to zero router markers for the first time: 28,248 markers after the first pass, none after pass 14, and signoff's router check passes on it. Cloned clock gates and a second global-route repair took setup on global-route parasitics from -1.551 ns (R12) to -0.015 ns on functional paths. On the extracted wires of the routed layout, before the ECO, setup still fails by -2.491 ns on the union queue filter's compare paths, where weak cells drive 100 to 190 fF, and the clock gate clones, which drive their registers directly, break the 150 ps clock slew limit at 1,131 pins. Density stays over 65% in the centre. The release run was stopped in its ECO stage's detailed route, before its views and sign-off, so the figures below come from signoff's items run on the routed layout, and DRC, LVS, IR drop and power are still R08's, on the netlist before the cuts. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -76,11 +76,11 @@ Open, with the figures above:
 * Clock slew behind the clock gate clones, which drive up to 6 registers with the kit's only gate size, and the insertion and port skew of the comparator's gated stages.
 * Hold at the merge unit's record macros, the shift-mode crossing bound, slew and capacitance pins, and one antenna net.
 * Density: 67.3% of the core after the tree and repair, so no region split can hold all under 65%.
-* DRC, LVS, IR drop, power, gate simulation and equivalence on the current netlist: part of the release run's sign-off, which had not ended.
+* DRC, LVS, IR drop, power, gate simulation and equivalence on the current netlist, and the project's own scripts on its final layout: the release run did not reach them.
 
 ## Release 1.0
 
-Release 1.0 has not been made. The release run (R13) is `make signoff` in a clean clone of commit 8b18c1d with an empty `build/`. Before its ECO stage started, the clone was fast-forwarded to commit 496731a, which changes only the ECO stage (`flow/eco.tcl`, the new `flow/extract.tcl` and its line in the `Makefile`), so the stages before it were not rebuilt. Its sign-off had not ended when this was written. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with that run complete.
+Release 1.0 has not been made. The release run (R13) is `make signoff` in a clean clone of commit 8b18c1d with an empty `build/`. Before its ECO stage started, the clone was fast-forwarded to commit 496731a, which changes only the ECO stage (`flow/eco.tcl`, the new `flow/extract.tcl` and its line in the `Makefile`), so the stages before it were not rebuilt. It routed to zero markers and was stopped in the ECO stage's detailed route, so it made no views and ran no sign-off. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with that run complete.
 
 ## Layout of the repository
 
