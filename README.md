@@ -68,7 +68,7 @@ Closed since R12:
 * Detailed routing runs to its end in one call and leaves no marker (R13, 14 passes in 1 h 55 min at 14 threads), and signoff's router check passes. Three antenna rounds took 30 nets to one.
 * Each clock gate with more than 6 registers is cloned per group before the tree, so gated registers are no longer clocked 0.72 ns after the others at the tree stage.
 * Global route starts without overflow, and a second repair after the second route takes setup on global-route parasitics to -0.015 ns on functional paths.
-* The ECO stage extracts in a session of its own and reroutes every wire that the router's reader would misread, after its route had stopped on DRT-1010 on R12's layout.
+* The ECO stage's two stops on R12's layout are fixed at their cause: legalization no longer locks the unchanged cells (DPL-0036), and extraction runs in a session of its own, because in the ECO's session it rewrote 2,442 nets into wires that the router's reader misread (DRT-1010). Its route on R12's layout then ran past the point of the earlier stop. No ECO run has ended yet.
 
 Open, with the figures above:
 
