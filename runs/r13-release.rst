@@ -205,6 +205,6 @@ Before and after
 Next
 ----
 
-* Group each gate's registers by distance, not by count. On the routed layout the 408 gate nets span 63 um (median) and up to 725 um (``u_compare.first_clk_clone5``, 1.195 ns of slew at the slow corner; ``u_compare.second_clk``, 698 um and 1.383 ns), because halving a scattered set by count leaves its outliers together. A cap on each group's extent, with a leaf buffer behind a gate whose group stays wide, should bring clock slew and the comparator's late gated sinks back inside the limits.
+* Group each gate's registers by distance, not by count. On the routed layout the 408 gate nets span 63 um (median) and up to 725 um (``u_compare.first_clk_clone5``, 1.195 ns of slew at the slow corner; ``u_compare.second_clk``, 698 um and 1.383 ns), because halving a scattered set by count leaves its outliers together. A cap on each group's extent, with a leaf buffer behind a gate whose group stays wide, should bring clock slew and the comparator's late gated sinks back inside the limits. Tried at the tree stage on R13's placement only: a cap of 100 um (width plus height) gives 580 gates (172 more, about 5,300 um2), and 40 um gives 1,085 (about 20,900 um2 more). Neither has been routed.
 * Repair the filter's compare nets on extracted parasitics, or register the held-beat compares one stage earlier, since global route reads them about 2 ns short.
 * Cut cell area by at least 24,000 um2, or the density target stays out of reach inside the frozen outline.
