@@ -163,7 +163,7 @@ The mean insertion fell from 2.399 ns (R12) to 2.177 ns, and the latest sink is 
 ECO and the rest of the release run
 -----------------------------------
 
-The ECO stage read the extracted wires of the routed layout (after the antenna rounds) as ``setup -1.790 ns, hold -0.354 ns, slew 81, capacitance 28, fanout 5``, retuned three macro pairs, and repaired 245 cells. 1,683 nets lost their wires, and no wire needed removal for the router's reader, since extraction now runs in its own session. The run was stopped during the first pass of that detailed route, because the session had no time left for the views and the sign-off run after it. The repaired figures, the views, the sign-off run with DRC, LVS, IR drop and power, and the project's own scripts on the final layout are therefore not in this record.
+The ECO stage read the extracted wires of the routed layout (after the antenna rounds) as ``setup -1.790 ns, hold -0.354 ns, slew 81, capacitance 28, fanout 5``, retuned three macro pairs, and repaired 245 cells. 1,683 nets lost their wires, and no wire needed removal for the router's reader, since extraction now runs in its own session. That route began again from the router's first pass over the whole block, and at 60% of it counted 34,168 markers, more than the route stage's own first pass (28,248), so the ECO costs about as much as the route itself (about two hours here). The run was stopped during that first pass, because the session had no time left for the rest of the route, the views and the sign-off run. The repaired figures, the views, the sign-off run with DRC, LVS, IR drop and power, and the project's own scripts on the final layout are therefore not in this record.
 
 Before and after
 ----------------
@@ -208,3 +208,4 @@ Next
 * Group each gate's registers by distance, not by count. On the routed layout the 408 gate nets span 63 um (median) and up to 725 um (``u_compare.first_clk_clone5``, 1.195 ns of slew at the slow corner; ``u_compare.second_clk``, 698 um and 1.383 ns), because halving a scattered set by count leaves its outliers together. A cap on each group's extent, with a leaf buffer behind a gate whose group stays wide, should bring clock slew and the comparator's late gated sinks back inside the limits. Tried at the tree stage on R13's placement only: a cap of 100 um (width plus height) gives 580 gates (172 more, about 5,300 um2), and 40 um gives 1,085 (about 20,900 um2 more). Neither has been routed.
 * Repair the filter's compare nets on extracted parasitics, or register the held-beat compares one stage earlier, since global route reads them about 2 ns short.
 * Cut cell area by at least 24,000 um2, or the density target stays out of reach inside the frozen outline.
+* Keep the ECO's reroute small: 1,683 nets rerouted in the dense centre restarted the whole route. Repairing more before detailed routing, on parasitics that match extraction better, leaves the ECO less to do.
