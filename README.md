@@ -66,7 +66,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 Closed since R12:
 
 * Detailed routing runs to its end in one call and leaves no marker (R13, 14 passes in 1 h 55 min at 14 threads), and signoff's router check passes. Three antenna rounds took 30 nets to one.
-* Each clock gate with more than 6 registers is cloned per group before the tree, so gated registers are no longer clocked 0.72 ns after the others at the tree stage.
+* Each clock gate with more than 6 registers is cloned per group before the tree, so gated registers are no longer clocked 0.72 ns after the others at the tree stage (1.922 ns mean against 1.891 ns). On routed wires the clones open the clock slew miss below.
 * Global route starts without overflow, and a second repair after the second route takes setup on global-route parasitics to -0.015 ns on functional paths.
 * The ECO stage's two stops on R12's layout are fixed at their cause: legalization no longer locks the unchanged cells (DPL-0036), and extraction runs in a session of its own, because in the ECO's session it rewrote 2,442 nets into wires that the router's reader misread (DRT-1010). Its route on R12's layout then ran past the point of the earlier stop. No ECO run has ended yet.
 
@@ -76,6 +76,7 @@ Open, with the figures above:
 * Clock slew behind the clock gate clones, which drive up to 6 registers with the kit's only gate size, and the insertion and port skew of the comparator's gated stages.
 * Hold at the merge unit's record macros, the shift-mode crossing bound, slew and capacitance pins, and one antenna net.
 * Density: 67.3% of the core after the tree and repair, so no region split can hold all under 65%.
+* The ECO's detailed route restarts the whole block from the router's first pass (34,168 markers at 60% of it on R13), so an ECO costs about as long as the route stage.
 * DRC, LVS, IR drop, power, gate simulation and equivalence on the current netlist, and the project's own scripts on its final layout: the release run did not reach them.
 
 ## Release 1.0
