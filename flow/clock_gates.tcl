@@ -11,23 +11,39 @@
 # clone for each compact group of registers, so that each gate drives a
 # leaf-sized net and sits where a leaf buffer would. The clones share the
 # original's clock, enable and test enable. Groups come from halving each
-# set of registers across its longer side until it is small enough.
+# set of registers across its longer side until it is small enough: at most
+# clock_gate_group registers, within a box of clock_gate_span um half
+# perimeter. Groups formed by count alone spanned 63 um (median) and up to
+# 725 um on R13's routed layout, and the clones then drove 819 ps of slew at
+# 1,131 register clock pins. sg13g2_slgcp_1 reaches 150 ps at typical at
+# about 35 fF; six clock pins take 18 fF, which leaves about 85 um of routed
+# wire at 0.2 fF/um, or a box of about 80 um half perimeter.
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_group 6
+set clock_gate_span 80
 
 proc clock_gate_split {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {$::clock_gate_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $loads] <= $limit && $width + $height <= $span} {
+    return [list $loads]
+  }
+  if {[llength $loads] == 1} {
+    return [list $loads]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $loads]
-  # Halves of whole groups, so that no group ends up with one or two loads.
+  # Halves of whole groups, so that no group ends up with one or two loads
+  # where the count splits it; a set split for its span alone is halved.
   set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
-  set first [expr {(($groups + 1) / 2) * [llength $sorted] / $groups}]
+  if {$groups > 1} {
+    set first [expr {(($groups + 1) / 2) * [llength $sorted] / $groups}]
+  } else {
+    set first [expr {[llength $sorted] / 2}]
+  }
   return [concat [clock_gate_split [lrange $sorted 0 [expr {$first - 1}]] $limit] \
     [clock_gate_split [lrange $sorted $first end] $limit]]
 }
@@ -55,11 +71,11 @@ proc clone_clock_gates {} {
         lappend loads [list $iterm $x $y]
       }
     }
-    if {[llength $loads] <= $::clock_gate_group} {
+    set groups [clock_gate_split $loads $::clock_gate_group]
+    if {[llength $groups] == 1} {
       continue
     }
     incr cloned
-    set groups [clock_gate_split $loads $::clock_gate_group]
     set inputs {}
     foreach pin {CLK GATE SCE} {
       lappend inputs $pin [[$gate findITerm $pin] getNet]
@@ -101,5 +117,5 @@ proc clone_clock_gates {} {
     set size [llength [lindex $groups 0]]
     $gate setLocation [expr {$x / $size}] [expr {$y / $size}]
   }
-  puts "CTS cloned $cloned clock gates into $clones more, at most $::clock_gate_group registers each"
+  puts "CTS cloned $cloned clock gates into $clones more, at most $::clock_gate_group registers and $::clock_gate_span um half perimeter each"
 }

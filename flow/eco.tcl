@@ -15,9 +15,35 @@ source flow/scan_free.tcl
 # layout an extraction in this session rewrote the wires of 2,442 nets into
 # paths that the router's reader took for diagonals, and the ECO's detailed
 # route stopped on DRT-1010.
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# by 0.88 at the fast one (the C_UNIT of its parasitics files); in R13 the
+# ECO read the nominal extraction at both and saw -1.886 ns of setup where
+# sign-off read -2.491 ns on the same wires. Each corner reads a copy whose
+# C_UNIT carries that factor.
+proc corner_spef {spef corner factor} {
+  set copy [file rootname $spef]_$corner.spef
+  set in [open $spef]
+  set out [open $copy w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+      puts $out "*C_UNIT $factor PF"
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  if {!$found} {
+    error "no *C_UNIT 1 PF line in the header of $spef"
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  return $copy
+}
 proc read_extracted {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    read_spef -corner $corner [corner_spef $spef $corner $factor]
   }
 }
 
@@ -145,9 +171,8 @@ if {$needed} {
   remove_buffer_chains
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 
-  # Nothing is locked: with every unchanged cell locked, seven upsized
-  # comparator registers found no site (DPL-0036 on R12's layout). A cell
-  # that legalization moves changes its nets' pins, so they are routed again.
+  # New and resized cells. A cell that legalization moves changes its nets'
+  # pins, so those nets are routed again below.
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -156,7 +181,31 @@ if {$needed} {
     }
   }
   adopt_new_cells seam
-  legalize_new_cells
+  # Only new and resized cells move where they can: every other cell is
+  # locked for the legalization. In R13 an unlocked legalization moved
+  # cells by 4,502 um in all (up to 107 um), each moved cell's nets lost
+  # their wires, and the ECO's detailed route then had 34,168 markers at 60%
+  # of its first pass. Where locked neighbours leave a resized cell no site
+  # (DPL-0036 on R12's layout), the cells are unlocked and legalized as
+  # before.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0
+        && [dict exists $masters [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set legal [catch {detailed_placement -max_displacement {2000 400}} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$legal != 0} {
+    puts "ECO legalization with unchanged cells locked failed ($message), legalizing all cells"
+    legalize_new_cells
+  } else {
+    puts "ECO legalized [llength $moved] new or resized cells with [llength $locked] cells locked"
+  }
 
   # A net is routed again when its pins, or the master or place of a cell on
   # it, changed. Pin swaps and removed buffers change a net without adding a
