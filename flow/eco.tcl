@@ -5,6 +5,12 @@ source flow/fences.tcl
 source flow/buffer_chains.tcl
 set block [ord::get_db_block]
 set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+# Registers keep their size in the ECO. With every unchanged cell locked,
+# upsized registers in the packed comparator rows found no site (DPL-0036:
+# six u_compare.new_labels registers on R13's layout, seven on R12's), and
+# an unlocked legalization moves thousands of cells whose nets must then be
+# routed again.
+set_dont_use {sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*}
 set ::clock_tree_built 1
 read_sdc constraints/hosta_sst.func.sdc
 source flow/scan_free.tcl
