@@ -85,7 +85,7 @@ $(RUN)/3_pdn.odb: $(RUN)/3_pdn.inputs
 floorplan: $(RUN)/3_pdn.odb
 
 # PLACEMENT
-GLOBAL_INPUTS = flow/place.tcl flow/fences.tcl flow/layer_reserve.tcl flow/scan_free.tcl flow/scan_chains.tcl $(FUNC_SDC) $(COMMON) $(RUN)/3_pdn.odb
+GLOBAL_INPUTS = flow/place.tcl flow/fences.tcl flow/layer_reserve.tcl flow/scan_free.tcl flow/scan_chains.tcl flow/ties.tcl $(FUNC_SDC) $(COMMON) $(RUN)/3_pdn.odb
 $(RUN)/4_1_global.inputs: $(GLOBAL_INPUTS) FORCE
 	$(call stamp,$(GLOBAL_INPUTS))
 $(RUN)/4_1_global.odb: $(RUN)/4_1_global.inputs

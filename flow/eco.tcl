@@ -158,6 +158,23 @@ if {$needed} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # Every net's global-route guides, so that the nets that keep their wires
+  # can get them back after the incremental route below.
+  proc net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    return $guides
+  }
+  set guides_before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set guides_before [$net getName] [net_guides $net]
+    }
+  }
+
   remove_fillers
   global_route -start_incremental
   foreach {pair buffer change} $lead_changes {
@@ -274,6 +291,34 @@ if {$needed} {
   }
   puts "ECO $diagonal more nets with a diagonal or an extended turn routed again"
   global_route -end_incremental
+  # The incremental route also reroutes nets that pass its overflow, and
+  # gives them new guides while they keep their routed wires. In R13 the
+  # ECO's router then read 388,128 guides where the route stage had read
+  # 414,896, and its first pass had not passed 20% after 20 minutes (10% in
+  # 4 seconds in an antenna round of the route stage). Each net that keeps
+  # its wires gets its old guides back.
+  set restored 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getWire] eq "NULL" || ![dict exists $guides_before $name]} {
+      continue
+    }
+    set old [dict get $guides_before $name]
+    if {[net_guides $net] eq $old} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $old {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    incr restored
+  }
+  puts "ECO $restored routed nets got their global-route guides back"
   set_thread_count 14
   # A router stop leaves wires removed, so the routed database is passed
   # on unchanged and the stop is reported.

@@ -58,6 +58,8 @@ if {$step eq "global"} {
   }
   puts "PLACE held [llength $held] macro tie cells during global placement"
   source flow/scan_chains.tcl
+  source flow/ties.tcl
+  share_tie_cells
 
   # Legalized here, so that the floorplan checks see every cell on a row.
   # A central cell that the placer leaves inside a fence can be more than
