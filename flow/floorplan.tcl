@@ -166,7 +166,8 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_i
 
 # TIE CELLS
 # One tie cell for each tied pin, made once macros and pins are placed, so
-# that the ties of macro pins and ports start next to them.
+# that the ties of macro pins and ports start next to them. After global
+# placement the ties are shared by groups of nearby loads (flow/ties.tcl).
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
