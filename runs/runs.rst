@@ -146,3 +146,23 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 0 router markers after pass 14; signoff's router check passes
      - 601,963 at the floorplan (58.6%), 691,408 after the tree and repair (67.3%)
      - r13-release
+   * - R14
+     - de89a5e RTL, flow of 135f03c (clean clone, ``make signoff``)
+     - global route (stopped at the start of detailed route)
+     - +0.060 after the tree, -1.785 routed before repair, -9.466 after the third route (calibrated estimate)
+     - -401.1 before repair, -1,221.4 after the third route
+     - -0.364 ns after repair, fast corner (scan shift path)
+     - 62 at the first route, 125 at the second, 1,183 at the third
+     - not run
+     - 719,286 after the tree and repair (70.1%)
+     - r14-calibrated
+   * - R15
+     - de89a5e RTL, flow of 547abd7 (clean clone, ``make signoff``)
+     - global route (stopped at the start of detailed route)
+     - -0.023 placed, +0.077 after the tree, -2.295 routed before repair, -6.368 after the third route (calibrated estimate)
+     - -377.2 before repair, -230.7 after the third route
+     - -0.265 ns after repair, fast corner (scan shift path)
+     - 44 at the first route, 93 at the second, 736 at the third
+     - not run
+     - 688,187 after the tree and repair (67.0%)
+     - r15-shared-ties
