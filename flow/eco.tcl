@@ -158,25 +158,7 @@ if {$needed} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Every net's global-route guides, so that the nets that keep their wires
-  # can get them back after the incremental route below.
-  proc net_guides {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    return $guides
-  }
-  set guides_before {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set guides_before [$net getName] [net_guides $net]
-    }
-  }
-
   remove_fillers
-  global_route -start_incremental
   foreach {pair buffer change} $lead_changes {
     for {set step 0} {$step < abs($change)} {incr step} {
       set driver [[lindex [lmap iterm [[[$buffer findITerm A] getNet] getITerms] \
@@ -290,35 +272,98 @@ if {$needed} {
     }
   }
   puts "ECO $diagonal more nets with a diagonal or an extended turn routed again"
-  global_route -end_incremental
-  # The incremental route also reroutes nets that pass its overflow, and
-  # gives them new guides while they keep their routed wires. In R13 the
-  # ECO's router then read 388,128 guides where the route stage had read
-  # 414,896, and its first pass had not passed 20% after 20 minutes (10% in
-  # 4 seconds in an antenna round of the route stage). Each net that keeps
-  # its wires gets its old guides back.
-  set restored 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getWire] eq "NULL" || ![dict exists $guides_before $name]} {
-      continue
+  # GUIDES FOR THE NETS ROUTED AGAIN
+  # No incremental global route: on R13's layout the router, given the
+  # guides that global_route -end_incremental wrote for the touched nets,
+  # took 6 min 45 s for the second tenth of its first pass, where the same
+  # edits with the old guides took 5 min 4 s for the whole pass (6 threads,
+  # 547 resized cells, 1,503 nets). Guides over the whole box of each
+  # touched net's pins did no better (12,572 markers at 60% of the first
+  # pass, as many as a route from scratch): the router's first pass redoes
+  # every region that an unrouted net's guides cross. So a touched net
+  # keeps its old guides and gets a guide of one global-route cell around
+  # each of its pins, on Metal1 to Metal5, reaching to the nearest old guide
+  # where it meets none; a net without guides (the nets of new cells) gets
+  # the box of its pins, one cell wider all round.
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set margin 7200
+  proc add_guides {net tech die margin boxes} {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set x0 [expr {max([$die xMin], $x0 - $margin)}]
+      set y0 [expr {max([$die yMin], $y0 - $margin)}]
+      set x1 [expr {min([$die xMax], $x1 + $margin)}]
+      set y1 [expr {min([$die yMax], $y1 + $margin)}]
+      # Each guide names the layer that its vias lead to, as the global
+      # router writes them (Metal5 names itself).
+      foreach {layer via_layer} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4 Metal4 Metal5 Metal5 Metal5} {
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0
+      }
     }
-    set old [dict get $guides_before $name]
-    if {[net_guides $net] eq $old} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach guide $old {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested
-      set box [odb::Rect]
-      $box init $x0 $y0 $x1 $y1
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
-    incr restored
   }
-  puts "ECO $restored routed nets got their global-route guides back"
+  set pin_guided 0
+  set box_guided 0
+  foreach net $touched {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      # A pin box that meets no old guide is widened to the nearest one,
+      # since the router stops on guides that do not connect (DRT-0218).
+      set old {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set joined {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y1 [expr {$y1 + $margin}]
+        set nearest {}
+        set distance -1
+        foreach guide $old {
+          lassign $guide g0 h0 g1 h1
+          set dx [expr {max(0, max($g0 - $x1, $x0 - $g1))}]
+          set dy [expr {max(0, max($h0 - $y1, $y0 - $h1))}]
+          if {$distance < 0 || $dx + $dy < $distance} {
+            set distance [expr {$dx + $dy}]
+            set nearest $guide
+          }
+        }
+        if {$distance > 0} {
+          lassign $nearest g0 h0 g1 h1
+          set box [list [expr {min([lindex $box 0], $g0)}] [expr {min([lindex $box 1], $h0)}] \
+            [expr {max([lindex $box 2], $g1)}] [expr {max([lindex $box 3], $h1)}]]
+        }
+        lappend joined $box
+      }
+      add_guides $net $tech $die $margin $joined
+      incr pin_guided
+    } else {
+      set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+      set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+      set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+      set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+      add_guides $net $tech $die $margin [list [list $x0 $y0 $x1 $y1]]
+      incr box_guided
+    }
+  }
+  puts "ECO guides: $pin_guided touched nets keep theirs with one more at each pin, $box_guided new nets get the box of their pins"
   set_thread_count 14
   # A router stop leaves wires removed, so the routed database is passed
   # on unchanged and the stop is reported.
