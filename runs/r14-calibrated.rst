@@ -112,4 +112,8 @@ Three router trials on R13's ``7_route.odb`` (6 threads, the router cut after it
    * - the same edits inside ``global_route -start_incremental`` and ``-end_incremental``
      - 10% after 17 s, 20% after 7 min 2 s
 
-Neither the number of rerouted nets nor the moved cells make the ECO slow; the guides that the incremental global route writes for the touched nets do. A first attempt to give untouched nets their old guides back restored none, since the incremental route had left them as they were. The ECO now runs no incremental global route: each touched net keeps its old guides and gets a guide over the box of its pins on Metal1 to Metal5.
+Neither the number of rerouted nets nor the moved cells make the ECO slow; the guides that the incremental global route writes for the touched nets do. A first attempt to give untouched nets their old guides back restored none, since the incremental route had left them as they were. The ECO then ran no incremental global route, and was tried three more times on R13's layout:
+
+* Each touched net given a guide over the whole box of its pins on Metal1 to Metal5: the first pass had 12,572 markers at 60%, as many as a route from scratch, since the router's first pass redoes every region that an unrouted net's guides cross. Stopped.
+* Each touched net keeping its old guides, with one more of one global-route cell around each pin: the router stopped at once on guides that do not connect (DRT-0218, 15 nets).
+* The same, with a pin's guide reaching to the nearest old guide where it meets none, and the box of its pins for each of the 84 new nets (commit d3e8932): 20,128 markers after the first pass (18 min 20 s), then 5,154, 4,565, 3,066 and 2,552 after passes 1 to 4 (9 to 18 minutes each), at 4 threads and low priority beside R16's route. It was stopped there for the landing, so no ECO has yet ended on a routed layout.

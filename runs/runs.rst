@@ -166,3 +166,13 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - not run
      - 688,187 after the tree and repair (67.0%)
      - r15-shared-ties
+   * - R16
+     - de89a5e RTL, flow of 9a9daca (clean clone, ``make signoff``)
+     - detailed route to zero markers (stopped in its first antenna round)
+     - +0.074 placed, -0.113 after the tree, -2.495 routed before repair, -0.314 after the third route
+     - 0 placed, -0.1 after the tree, -117.4 before repair, -8.0 after the third route
+     - -0.001 ns after repair, fast corner
+     - 7 at the first route, 1 at the second, 4 at the third
+     - 0 router markers after pass 18; 31 antenna nets before the antenna rounds
+     - 669,251 after the tree and repair (65.2%)
+     - r16-release

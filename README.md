@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Layout of run R13 after detailed routing](runs/r13-layout.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. Run R13, one `make signoff` from a clean clone of commit 8b18c1d (fast-forwarded to 496731a before its ECO stage, see below), routed the full design to zero router markers for the first time: 28,248 markers after the first pass, none after pass 14, and signoff's router check passes on it. Cloned clock gates and a second global-route repair took setup on global-route parasitics from -1.551 ns (R12) to -0.015 ns on functional paths. On the extracted wires of the routed layout, before the ECO, setup still fails by -2.491 ns on the union queue filter's compare paths, where weak cells drive 100 to 190 fF, and the clock gate clones, which drive their registers directly, break the 150 ps clock slew limit at 1,131 pins. Density stays over 65% in the centre. The release run was stopped in its ECO stage's detailed route, before its views and sign-off, so the figures below come from signoff's items run on the routed layout, and DRC, LVS, IR drop and power are still R08's, on the netlist before the cuts. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. Run R16, one `make signoff` from a clean clone of commit 9a9daca, is the latest release run: shared tie cells (35,207 um2 less), clock gate groups capped in span as well as count, and the platform's parasitic estimates took global route to 7, 1 and 4 overflows in its three routes, the cells to 65.2% of the core less macros after the tree and repair (R13: 67.3%), and setup on global-route parasitics to -0.314 ns. Its detailed route ended with no marker after 18 passes (2 h 30 min at 14 threads), and 31 nets broke the antenna rule before the antenna rounds. It was stopped in its first antenna round for the landing, so it made no views and ran no sign-off; the routed figures in the table below are still R13's, from signoff's items run on R13's router output. Estimates scaled to match sign-off's extraction (R14, R15) matched the total capacitance of R13's slow extraction within 0.3%, but made repair congest the centre, and were dropped; the gap is left to the ECO stage, whose sizing on R13's extracted wires took setup from -2.563 ns to -0.062 ns in a trial. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -30,11 +30,11 @@ The outline at the freeze:
 
 ## Targets against results
 
-Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. R08 ran the netlist of commit 58d7255, R12 and R13 that of commit de89a5e. "R13 routed" is signoff's items run on R13's layout after detailed routing, before its antenna rounds and ECO.
+Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. R08 ran the netlist of commit 58d7255, R12 to R16 that of commit de89a5e. "R13 routed" is signoff's items run on R13's layout after detailed routing, before its antenna rounds and ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -2.491 ns, 391 endpoints, comparator's second stage into the union queue filter (R13 routed); -0.015 ns on functional paths at global route (R13) | R13 routed |
+| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -2.491 ns, 391 endpoints, comparator's second stage into the union queue filter (R13 routed); -0.314 ns at global route after the third route (R16) | R13 routed, R16 |
 | `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.564 ns, 1 endpoint, register-port crossing bound of 8.333 ns | R13 routed |
 | Hold, every corner, func and shift | >= 0 | -0.121 ns at the fast corner, 68 endpoints (merge results into the record macros); -0.059 ns slow, -0.072 ns typical | R13 routed |
 | `clk_core` insertion delay | <= 2.7 ns at every sink | 3.288 ns latest (comparator's first stage behind a gate clone), 2.177 ns mean, slow corner, `sg13g2_buf_2` at the pin | R13 routed, `scripts/check_clocks.tcl` |
@@ -44,11 +44,11 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
 | Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
 | Size | about 31,000 cells, 8 macros | 33,414 logic cells, 8 macros | synthesis of de89a5e |
-| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts (67.3% after the tree and repair) | R08, R13 |
-| Local density | below 65% in every region | 68.1% centre column, 68.8% and 67.7% band inner ends at global placement; up to 82.0% after repair | R13 |
-| Global-route overflow | 0 | 0 at the first route, 9 after the third | R13 |
-| Detailed route | no markers | 0 after pass 14; signoff's router check passes | R13 |
-| Antennas | none | 1 net after three antenna rounds (30 before them) | R13 `check_antennas` |
+| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts; 65.2% after the tree and repair with shared ties (R13: 67.3%) | R08, R16 |
+| Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement, east band inner end 64.9% (R13: 68.1%, 68.8%, 67.7%); up to 80.5% after repair | R16 |
+| Global-route overflow | 0 | 7 at the first route, 1 at the second, 4 at the third (R13: 0, 5, 9) | R16 |
+| Detailed route | no markers | 0 after pass 18 (R16); 0 after pass 14 and signoff's router check passes (R13) | R16, R13 |
+| Antennas | none | 1 net after three antenna rounds (30 before them); 31 before the rounds in R16 | R13, R16 `check_antennas` |
 | Slew, capacitance and fanout | within Liberty and SDC limits | 171 slew and 65 capacitance pins over at the slow corner | R13 routed |
 | Static IR drop | <= 2% per rail | 0.11% VDD, 0.10% VSS (feed points of an assumed chip grid) | R08 sign-off |
 | DRC, LVS | clean | DRC 5,061 markers, LVS 1,483 shorts, all at router markers | R08 sign-off |
@@ -63,25 +63,24 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 ## Closed and open
 
-Closed since R12:
+Changed since R13:
 
-* Detailed routing runs to its end in one call and leaves no marker (R13, 14 passes in 1 h 55 min at 14 threads), and signoff's router check passes. Three antenna rounds took 30 nets to one.
-* Each clock gate with more than 6 registers is cloned per group before the tree, so gated registers are no longer clocked 0.72 ns after the others at the tree stage (1.922 ns mean against 1.891 ns). On routed wires the clones open the clock slew miss below.
-* Global route starts without overflow, and a second repair after the second route takes setup on global-route parasitics to -0.015 ns on functional paths.
-* The ECO stage's two stops on R12's layout are fixed at their cause: legalization no longer locks the unchanged cells (DPL-0036), and extraction runs in a session of its own, because in the ECO's session it rewrote 2,442 nets into wires that the router's reader misread (DRT-1010). Its route on R12's layout then ran past the point of the earlier stop. No ECO run has ended yet.
+* Tie cells are shared after global placement, up to 8 loads within 60 um (`flow/ties.tcl`): 4,851 of 6,042 ties and 35,207 um2 go. At global placement the east band inner end now passes at 64.9%, and the centre column (65.3%) and west band inner end (66.5%) are just over 65% (R16).
+* Clock gate groups are split by span (80 um half perimeter) as well as by count, so that no clone drives registers spread over hundreds of microns (R13: up to 725 um, 819 ps of clock slew). 734 gates in R16. Not yet measured on routed wires.
+* The ECO reads the extraction with sign-off's corner factors (-2.563 ns on R13's layout, where sign-off read -2.491 ns), keeps registers at their size so that every unchanged cell stays locked in legalization (1,072 rerouted nets where R13's ECO had 1,683), and runs no incremental global route, whose guides stalled its router's first pass. On R13's layout its router then passed its first pass and went from 20,128 to 2,552 markers in four more passes before it was stopped (`runs/r14-calibrated.rst`).
+* The cause of the gap between global-route and extracted timing is measured: on R13 the slow extraction held 1.25 times the estimate's total capacitance (1.12 of it sign-off's corner factor). Scaling the estimates to match made repair congest the centre (R14, R15), so the flow keeps the platform's values and leaves the gap to the ECO.
 
 Open, with the figures above:
 
-* Setup on extracted wires in the union queue filter's compare paths (the comparator's second stage into `held_mask`), which global route underestimates by about 2 ns.
-* Clock slew behind the clock gate clones, which drive up to 6 registers with the kit's only gate size, and the insertion and port skew of the comparator's gated stages.
-* Hold at the merge unit's record macros, the shift-mode crossing bound, slew and capacitance pins, and one antenna net.
-* Density: 67.3% of the core after the tree and repair, so no region split can hold all under 65%.
-* The ECO's detailed route restarts the whole block from the router's first pass (34,168 markers at 60% of it on R13), so an ECO costs about as long as the route stage.
-* DRC, LVS, IR drop, power, gate simulation and equivalence on the current netlist, and the project's own scripts on its final layout: the release run did not reach them.
+* Setup on extracted wires in the union queue filter's compare paths (the comparator's second stage into `held_mask`), to be closed by the ECO's sizing on the routed layout, which has not yet ended on one.
+* Clock slew, insertion and port skew behind the clock gate clones on routed wires (R13's figures; R16's span-capped groups not yet measured after routing).
+* Hold at the merge unit's record macros, the shift-mode crossing bound, slew and capacitance pins, and one antenna net (R13).
+* Density: the centre column and the west band inner end at global placement, and every central region after the tree and repair (up to 80.5% in R16).
+* DRC, LVS, IR drop, power, gate simulation and equivalence on the current netlist, and the project's own scripts on its final layout: no release run has reached them since R08.
 
 ## Release 1.0
 
-Release 1.0 has not been made. The release run (R13) is `make signoff` in a clean clone of commit 8b18c1d with an empty `build/`. Before its ECO stage started, the clone was fast-forwarded to commit 496731a, which changes only the ECO stage (`flow/eco.tcl`, the new `flow/extract.tcl` and its line in the `Makefile`), so the stages before it were not rebuilt. It routed to zero markers and was stopped in the ECO stage's detailed route, so it made no views and ran no sign-off. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with that run complete.
+Release 1.0 has not been made. The latest release run (R16) is `make signoff` in a clean clone of commit 9a9daca with an empty `build/`. It routed to zero markers and was stopped in the route stage's first antenna round, so it made no views, ran no ECO and no sign-off. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with that run complete.
 
 ## Layout of the repository
 
