@@ -16,7 +16,7 @@ FUNC_SDC := constraints/hosta_sst.func.sdc
 SHIFT_SDC := constraints/hosta_sst.shift.sdc
 COMMON := flow/setup.tcl $(KIT)/kit.stamp
 
-.PHONY: all kit synth synth-sky130 floorplan place cts groute route eco views signoff ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all kit synth synth-sky130 floorplan place cts groute droute route eco views signoff ci ci-flow check-floorplan check-floorplan-bad clean-flow FORCE
 all: views synth-sky130
 
 # STAMPS
@@ -144,7 +144,17 @@ $(RUN)/6_groute.odb: $(RUN)/6_groute.inputs
 
 groute: $(RUN)/6_groute.odb
 
-ROUTE_INPUTS = flow/route.tcl flow/fences.tcl flow/marker_map.py $(COMMON) $(RUN)/6_groute.odb
+DROUTE_INPUTS = flow/droute.tcl flow/fences.tcl $(COMMON) $(RUN)/6_groute.odb
+$(RUN)/7_1_droute.inputs: $(DROUTE_INPUTS) FORCE
+	$(call stamp,$(DROUTE_INPUTS))
+$(RUN)/7_1_droute.odb: $(RUN)/7_1_droute.inputs
+	$(TREE_ENV) $(OPENROAD) flow/droute.tcl > $(RUN)/7_1_droute.log 2>&1 || { tail -20 $(RUN)/7_1_droute.log; exit 1; }
+	@grep -E '^ROUTE' $(RUN)/7_1_droute.log
+
+droute: $(RUN)/7_1_droute.odb
+
+# Antenna rounds and fill, on the routed database.
+ROUTE_INPUTS = flow/route.tcl flow/fences.tcl flow/marker_map.py $(COMMON) $(RUN)/7_1_droute.odb
 $(RUN)/7_route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(RUN)/7_route.odb: $(RUN)/7_route.inputs
