@@ -3,6 +3,8 @@ read_db $run_dir/7_route.odb
 source $kit_dir/rc.tcl
 source flow/fences.tcl
 source flow/buffer_chains.tcl
+source flow/reroute.tcl
+source flow/diodes.tcl
 set block [ord::get_db_block]
 set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 # Registers keep their size in the ECO. With every unchanged cell locked,
@@ -134,6 +136,16 @@ if {[llength $lead_changes] > 0} {
   set needed 1
 }
 
+# ANTENNAS
+# Violations left by the route stage get a diode each in the repair below
+# (flow/diodes.tcl), and those that the ECO's own routing leaves get one
+# more round after it.
+set antennas [check_antennas -report_file $run_dir/eco_antenna_before.rpt]
+puts "ECO antenna violations before the repair $antennas"
+if {$antennas > 0} {
+  set needed 1
+}
+
 # REPAIR ON THE ROUTED DATABASE
 # Every net whose pins change, or whose cells move, loses its wires and is
 # routed again, and the router then checks the whole block.
@@ -159,6 +171,9 @@ if {$needed} {
   }
 
   remove_fillers
+  if {$antennas > 0} {
+    puts "ECO [insert_diodes $run_dir/eco_antenna_before.rpt ANTENNA_ECO] diodes for the route stage's antenna violations"
+  }
   foreach {pair buffer change} $lead_changes {
     for {set step 0} {$step < abs($change)} {incr step} {
       set driver [[lindex [lmap iterm [[[$buffer findITerm A] getNet] getITerms] \
@@ -186,31 +201,9 @@ if {$needed} {
     }
   }
   adopt_new_cells seam
-  # Only new and resized cells move where they can: every other cell is
-  # locked for the legalization. In R13 an unlocked legalization moved
-  # cells by 4,502 um in all (up to 107 um), each moved cell's nets lost
-  # their wires, and the ECO's detailed route then had 34,168 markers at 60%
-  # of its first pass. Where locked neighbours leave a resized cell no site
-  # (DPL-0036 on R12's layout), the cells are unlocked and legalized as
-  # before.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0
-        && [dict exists $masters [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set legal [catch {detailed_placement -max_displacement {2000 400}} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {$legal != 0} {
-    puts "ECO legalization with unchanged cells locked failed ($message), legalizing all cells"
-    legalize_new_cells
-  } else {
-    puts "ECO legalized [llength $moved] new or resized cells with [llength $locked] cells locked"
-  }
+  # Only new and resized cells move; every other cell is locked
+  # (flow/reroute.tcl).
+  legalize_locked $moved ECO
 
   # A net is routed again when its pins, or the master or place of a cell on
   # it, changed. Pin swaps and removed buffers change a net without adding a
@@ -223,12 +216,6 @@ if {$needed} {
     set name [$net getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
       lappend touched $net
-    }
-  }
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
     }
   }
   puts "ECO [llength $moved] new or resized cells, [llength $touched] nets routed again"
@@ -272,97 +259,8 @@ if {$needed} {
     }
   }
   puts "ECO $diagonal more nets with a diagonal or an extended turn routed again"
-  # GUIDES FOR THE NETS ROUTED AGAIN
-  # No incremental global route: on R13's layout the router, given the
-  # guides that global_route -end_incremental wrote for the touched nets,
-  # took 6 min 45 s for the second tenth of its first pass, where the same
-  # edits with the old guides took 5 min 4 s for the whole pass (6 threads,
-  # 547 resized cells, 1,503 nets). Guides over the whole box of each
-  # touched net's pins did no better (12,572 markers at 60% of the first
-  # pass, as many as a route from scratch): the router's first pass redoes
-  # every region that an unrouted net's guides cross. So a touched net
-  # keeps its old guides and gets a guide of one global-route cell around
-  # each of its pins, on Metal1 to Metal5, reaching to the nearest old guide
-  # where it meets none; a net without guides (the nets of new cells) gets
-  # the box of its pins, one cell wider all round.
-  set tech [[ord::get_db] getTech]
-  set die [$block getDieArea]
-  set margin 7200
-  proc add_guides {net tech die margin boxes} {
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      set x0 [expr {max([$die xMin], $x0 - $margin)}]
-      set y0 [expr {max([$die yMin], $y0 - $margin)}]
-      set x1 [expr {min([$die xMax], $x1 + $margin)}]
-      set y1 [expr {min([$die yMax], $y1 + $margin)}]
-      # Each guide names the layer that its vias lead to, as the global
-      # router writes them (Metal5 names itself).
-      foreach {layer via_layer} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4 Metal4 Metal5 Metal5 Metal5} {
-        set rect [odb::Rect]
-        $rect init $x0 $y0 $x1 $y1
-        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0
-      }
-    }
-  }
-  set pin_guided 0
-  set box_guided 0
-  foreach net $touched {
-    set boxes {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    if {[llength $boxes] == 0} {
-      continue
-    }
-    if {[llength [$net getGuides]] > 0} {
-      # A pin box that meets no old guide is widened to the nearest one,
-      # since the router stops on guides that do not connect (DRT-0218).
-      set old {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-      set joined {}
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        set x0 [expr {$x0 - $margin}]
-        set y0 [expr {$y0 - $margin}]
-        set x1 [expr {$x1 + $margin}]
-        set y1 [expr {$y1 + $margin}]
-        set nearest {}
-        set distance -1
-        foreach guide $old {
-          lassign $guide g0 h0 g1 h1
-          set dx [expr {max(0, max($g0 - $x1, $x0 - $g1))}]
-          set dy [expr {max(0, max($h0 - $y1, $y0 - $h1))}]
-          if {$distance < 0 || $dx + $dy < $distance} {
-            set distance [expr {$dx + $dy}]
-            set nearest $guide
-          }
-        }
-        if {$distance > 0} {
-          lassign $nearest g0 h0 g1 h1
-          set box [list [expr {min([lindex $box 0], $g0)}] [expr {min([lindex $box 1], $h0)}] \
-            [expr {max([lindex $box 2], $g1)}] [expr {max([lindex $box 3], $h1)}]]
-        }
-        lappend joined $box
-      }
-      add_guides $net $tech $die $margin $joined
-      incr pin_guided
-    } else {
-      set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
-      set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
-      set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
-      set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-      add_guides $net $tech $die $margin [list [list $x0 $y0 $x1 $y1]]
-      incr box_guided
-    }
-  }
+  # GUIDES FOR THE NETS ROUTED AGAIN (flow/reroute.tcl)
+  lassign [reroute_nets $touched] pin_guided box_guided
   puts "ECO guides: $pin_guided touched nets keep theirs with one more at each pin, $box_guided new nets get the box of their pins"
   set_thread_count 14
   # A router stop leaves wires removed, so the routed database is passed
@@ -371,6 +269,13 @@ if {$needed} {
     puts "ECO failed: detailed route stopped ($message), the routed database is passed on without the repair"
     file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
     exit
+  }
+  if {[check_antennas -report_file $run_dir/eco_antenna.rpt] > 0} {
+    if {[catch {diode_round $run_dir/eco_antenna.rpt ANTENNA_ECO2 ECO $run_dir/7_eco_drc.rpt} message]} {
+      puts "ECO failed: detailed route stopped in the antenna round ($message), the routed database is passed on without the repair"
+      file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+      exit
+    }
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect

@@ -17,17 +17,19 @@ set markers [marker_count $run_dir/7_route_drc.rpt]
 puts "ROUTE markers at the router's end $markers"
 
 # ANTENNAS
-# Diodes go in where the routed wires still break the ratio, and the router
-# repairs around them. A layout that did not converge is left as it is.
+# One diode beside each violated gate pin (flow/diodes.tcl), legalized with
+# every other cell locked, and the diodes' nets routed again with their old
+# guides and one more at each pin (flow/reroute.tcl). repair_antennas
+# stopped in its own legalization (DPL-0036) in each of R17's three rounds,
+# and the same 31 nets were reported after each. A layout that did not
+# converge is left as it is.
+source flow/diodes.tcl
+source flow/reroute.tcl
 set antenna_round 0
-while {$markers <= 3000 && ![info exists ::env(ROUTE_STOP_AT_FOURTH)] && [check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
+while {$markers <= 3000 && ![info exists ::env(ROUTE_STOP_AT_FOURTH)]
+       && [check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
   incr antenna_round
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
-    puts "ROUTE antenna repair stopped: $message"
-  }
-  adopt_new_cells seam
-  legalize_new_cells
-  detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
+  diode_round $run_dir/antenna.rpt ANTENNA_ROUTE$antenna_round ROUTE $run_dir/7_route_drc.rpt
   set markers [marker_count $run_dir/7_route_drc.rpt]
 }
 puts "ROUTE antenna repair rounds $antenna_round"

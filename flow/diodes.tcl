@@ -1,0 +1,108 @@
+# ANTENNA DIODES ON A ROUTED DATABASE
+# One sg13g2_antennanp beside each gate pin that check_antennas reports as
+# violated, joined to the pin's net, for the ECO's legalization and router.
+# repair_antennas stopped on R16's routed layout when its own legalization
+# found no site for one diode (DPL-0036), and the same 31 nets were reported
+# after each of its rounds. A diode for a macro pin goes just outside the
+# macro's edge nearest to the pin.
+
+# Violated pins of a check_antennas report: a list of {net inst pin}.
+proc antenna_violations {report} {
+  set channel [open $report]
+  set violations {}
+  set net ""
+  set pin ""
+  set counted {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && ![dict exists $counted $net/$pin]} {
+      dict set counted $net/$pin 1
+      set slash [string last / $pin]
+      lappend violations [list $net [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
+    }
+  }
+  close $channel
+  return $violations
+}
+
+# Inserts the diodes and returns how many went in. An unreadable line of
+# the report, or a net or pin that the database does not hold, is an error.
+proc insert_diodes {report prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if {$master eq "NULL"} {
+    error "no sg13g2_antennanp master"
+  }
+  set count 0
+  foreach violation [antenna_violations $report] {
+    lassign $violation net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      # The report escapes brackets; the database may not.
+      set net [$block findNet [string map {\\ {}} $net_name]]
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "antenna report names $net_name and $inst_name/$pin_name, which the database does not hold"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "antenna report names pin $inst_name/$pin_name, which the database does not hold"
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+      set edge [$inst getBBox]
+      set step [ord::microns_to_dbu 2.0]
+      set distances [list \
+        [expr {$x - [$edge xMin]}] [list [expr {[$edge xMin] - $step}] $y] \
+        [expr {[$edge xMax] - $x}] [list [expr {[$edge xMax] + $step}] $y] \
+        [expr {$y - [$edge yMin]}] [list $x [expr {[$edge yMin] - $step}]] \
+        [expr {[$edge yMax] - $y}] [list $x [expr {[$edge yMax] + $step}]]]
+      set nearest {}
+      set best -1
+      foreach {distance point} $distances {
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set nearest $point
+        }
+      }
+      lassign $nearest x y
+    }
+    incr count
+    set diode [odb::dbInst_create $block $master ${prefix}_$count]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+  return $count
+}
+
+# One round on a routed database: diodes for the violations of the report,
+# legalized with every other cell locked (flow/reroute.tcl), their nets
+# routed again, and the router run to its end. Returns the diode count.
+proc diode_round {report prefix tag drc_report} {
+  set block [ord::get_db_block]
+  set diodes [insert_diodes $report $prefix]
+  adopt_new_cells seam
+  set moved [legalize_locked [lmap inst [$block getInsts] {
+    expr {[string match ${prefix}_* [$inst getName]] ? $inst : [continue]}
+  }] $tag]
+  set nets {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net 1
+      }
+    }
+  }
+  reroute_nets [dict keys $nets]
+  puts "$tag antenna round: $diodes diodes, [llength $moved] cells new or moved, [dict size $nets] nets routed again"
+  detailed_route -output_drc $drc_report -verbose 1
+  return $diodes
+}

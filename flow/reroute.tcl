@@ -1,0 +1,154 @@
+# NETS ROUTED AGAIN ON A ROUTED DATABASE
+# reroute_nets removes the wires of the given nets and gives each the
+# guides that the detailed router needs to route it again, for the ECO stage
+# and the route stage's antenna rounds. It returns how many nets kept their
+# old guides with one more at each pin, and how many got the box of their
+# pins.
+#
+# No incremental global route: on R13's layout the router, given the
+# guides that global_route -end_incremental wrote for the touched nets,
+# took 6 min 45 s for the second tenth of its first pass, where the same
+# edits with the old guides took 5 min 4 s for the whole pass (6 threads,
+# 547 resized cells, 1,503 nets). Guides over the whole box of each
+# touched net's pins did no better (12,572 markers at 60% of the first
+# pass, as many as a route from scratch): the router's first pass redoes
+# every region that an unrouted net's guides cross. So a touched net
+# keeps its old guides and gets a guide of one global-route cell around
+# each of its pins, on Metal1 to Metal5, reaching to the nearest old guide
+# where it meets none; a net without guides (the nets of new cells) gets
+# the box of its pins, one cell wider all round.
+proc add_guides {net tech die margin boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max([$die xMin], $x0 - $margin)}]
+    set y0 [expr {max([$die yMin], $y0 - $margin)}]
+    set x1 [expr {min([$die xMax], $x1 + $margin)}]
+    set y1 [expr {min([$die yMax], $y1 + $margin)}]
+    # Each guide names the layer that its vias lead to, as the global
+    # router writes them (Metal5 names itself).
+    foreach {layer via_layer} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4 Metal4 Metal5 Metal5 Metal5} {
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0
+    }
+  }
+}
+proc reroute_nets {nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set margin 7200
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set pin_guided 0
+  set box_guided 0
+  foreach net $nets {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      # A pin box that meets no old guide is widened to the nearest one,
+      # since the router stops on guides that do not connect (DRT-0218).
+      set old {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set joined {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y1 [expr {$y1 + $margin}]
+        set nearest {}
+        set distance -1
+        foreach guide $old {
+          lassign $guide g0 h0 g1 h1
+          set dx [expr {max(0, max($g0 - $x1, $x0 - $g1))}]
+          set dy [expr {max(0, max($h0 - $y1, $y0 - $h1))}]
+          if {$distance < 0 || $dx + $dy < $distance} {
+            set distance [expr {$dx + $dy}]
+            set nearest $guide
+          }
+        }
+        if {$distance > 0} {
+          lassign $nearest g0 h0 g1 h1
+          set box [list [expr {min([lindex $box 0], $g0)}] [expr {min([lindex $box 1], $h0)}] \
+            [expr {max([lindex $box 2], $g1)}] [expr {max([lindex $box 3], $h1)}]]
+        }
+        lappend joined $box
+      }
+      add_guides $net $tech $die $margin $joined
+      incr pin_guided
+    } else {
+      set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+      set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+      set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+      set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+      add_guides $net $tech $die $margin [list [list $x0 $y0 $x1 $y1]]
+      incr box_guided
+    }
+  }
+  return [list $pin_guided $box_guided]
+}
+
+# LEGALIZATION WITH UNCHANGED CELLS LOCKED
+# Only the given new or resized cells move where they can: every other
+# placed cell is locked for the legalization. In R13 an unlocked
+# legalization moved cells by 4,502 um in all (up to 107 um), each moved
+# cell's nets lost their wires, and the ECO's detailed route then had 34,168
+# markers at 60% of its first pass. Where locked neighbours leave a cell no
+# site (DPL-0036 on R12's layout), every cell is legalized as before.
+# After the route stage most cells are FIRM, which the legalizer already
+# treats as fixed; the status count before the legalization is printed.
+# Returns the given cells and every other cell that moved.
+proc legalize_locked {cells {tag ECO}} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach inst $cells {
+    dict set free [$inst getName] 1
+  }
+  set places {}
+  set locked {}
+  set status {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set places $name [$inst getLocation]
+    dict incr status [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set legal [catch {detailed_placement -max_displacement {2000 400}} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$legal != 0} {
+    puts "$tag legalization with unchanged cells locked failed ($message), legalizing all cells"
+    legalize_new_cells
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $free $name] || ![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+      lappend moved $inst
+    }
+  }
+  puts "$tag legalized [llength $cells] new or resized cells with [llength $locked] cells locked (placement status before: $status); [llength $moved] cells new or moved"
+  return $moved
+}

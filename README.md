@@ -109,7 +109,7 @@ The project needs the installed `signoff` command (the project's sign-off), Yosy
 | `make ci` | the test command: case check, signoff lock, design, bench, coverage and mutants, the flow through global placement with the floorplan check, and signoff's early run |
 | `make synth` | IHP synthesis with the cell count by unit (`DEPTH=N` overrides the queue depth) |
 | `make synth-sky130` | the sky130 reference netlist |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco` | the flow up to that stage, each stage from the one before |
+| `make place`, `make cts`, `make groute`, `make droute`, `make route`, `make eco` | the flow up to that stage, each stage from the one before (`droute` is the detailed route alone, `route` its antenna rounds and fill) |
 | `make views` | GDS, DEF, netlists with and without supplies, LEF, SPEF per corner, SDC by mode and one Liberty view per corner in `build/hosta_sst/final/`, and the sky130 reference netlist |
 | `make compare-models` | a few arcs of each Liberty view against the routed block's own timing |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both configurations, and the project's own scripts with their bad inputs (`scripts/signoff.sh`) |
