@@ -48,8 +48,10 @@ proc reroute_nets {nets} {
   set box_guided 0
   foreach net $nets {
     set boxes {}
+    # The pin's own shapes: a macro's whole outline, as this took before,
+    # gave a net at a macro pin a guide across the macro.
     foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
+      set box [$iterm getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     foreach bterm [$net getBTerms] {
