@@ -259,6 +259,55 @@ if {$needed} {
     }
   }
   puts "ECO $diagonal more nets with a diagonal or an extended turn routed again"
+  # GUIDES OF THE NEW NETS
+  # A net behind a new buffer gets the old guides of the net that feeds the
+  # buffer, that is the corridor that global route found for the net that
+  # the repair split. With the box of its pins instead, on R16's layout the
+  # nets behind repair_design's long-wire buffers (up to 570 um from their
+  # loads) were routed straight across the seam bank macros: 1,439 Metal4
+  # shorts after the ECO router's pass 3, 639 of them with the macros'
+  # obstructions and 655 with their supply pins, stuck from pass 3 on.
+  proc driver_inputs {net} {
+    set inputs {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+          }
+        }
+      }
+    }
+    return $inputs
+  }
+  set orphans [lmap net $touched {expr {[llength [$net getGuides]] == 0 ? $net : [continue]}}]
+  set inherited 0
+  for {set round 0} {$round < 20 && [llength $orphans] > 0} {incr round} {
+    set left {}
+    foreach net $orphans {
+      set parent ""
+      foreach input [driver_inputs $net] {
+        if {[llength [$input getGuides]] > 0} {
+          set parent $input
+          break
+        }
+      }
+      if {$parent eq ""} {
+        lappend left $net
+        continue
+      }
+      foreach guide [$parent getGuides] {
+        odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+      }
+      incr inherited
+    }
+    if {[llength $left] == [llength $orphans]} {
+      break
+    }
+    set orphans $left
+  }
+  puts "ECO guides: $inherited new nets take the guides of the net that feeds their driver"
+
   # GUIDES FOR THE NETS ROUTED AGAIN (flow/reroute.tcl)
   lassign [reroute_nets $touched] pin_guided box_guided
   puts "ECO guides: $pin_guided touched nets keep theirs with one more at each pin, $box_guided new nets get the box of their pins"
