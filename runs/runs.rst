@@ -176,3 +176,13 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 0 router markers after pass 18; 31 antenna nets before the antenna rounds
      - 669,251 after the tree and repair (65.2%)
      - r16-release
+   * - R17
+     - de89a5e RTL, R16's detailed route, later stages of 2a3aeaf (R16's clone, ``make signoff``)
+     - ECO's detailed route (stopped after pass 10)
+     - -2.671 routed and extracted before the ECO, -0.107 after its repair (old wires for unchanged nets)
+     - -570.3 (endpoint TNS) routed before the ECO
+     - -0.038 ns routed, +0.049 ns after the ECO's hold repair
+     - R16's
+     - 1,833 ECO router markers after pass 10; 31 antenna nets after three rounds
+     - R16's, plus the ECO's 514 new or resized cells
+     - r17-routed-eco
