@@ -186,3 +186,13 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 1,833 ECO router markers after pass 10; 31 antenna nets after three rounds
      - R16's, plus the ECO's 514 new or resized cells
      - r17-routed-eco
+   * - R18
+     - de89a5e RTL, clean clone of 2a3aeaf (``make signoff``), make restarted at 7baa244 during detailed route, fast-forwarded to 1741246 before the route stage
+     - ECO's repair (stopped before its router)
+     - +0.074 placed, -0.113 after the tree, -2.493 routed before repair, -0.280 after the third route, -2.839 routed and extracted
+     - -122.8 before repair, -3.3 after the third route
+     - -0.059 ns routed and extracted, fast corner
+     - 5 at the first route, 2 at the second, 0 at the third
+     - 20 router markers after pass 63 (Metal5 shorts with the macro grid's stripes), 10 after the antenna round; 28 antenna nets, 0 after one round of the flow's diodes
+     - 65.0% of the core less macros after the tree and repair
+     - r18-release

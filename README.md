@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Layout of run R13 after detailed routing](runs/r13-layout.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. Run R16, one `make signoff` from a clean clone of commit 9a9daca, is the latest release run: shared tie cells (35,207 um2 less), clock gate groups capped in span as well as count, and the platform's parasitic estimates took global route to 7, 1 and 4 overflows in its three routes, the cells to 65.2% of the core less macros after the tree and repair (R13: 67.3%), and setup on global-route parasitics to -0.314 ns. Its detailed route ended with no marker after 18 passes (2 h 30 min at 14 threads), and 31 nets broke the antenna rule before the antenna rounds. It was stopped in its first antenna round for the landing, so it made no views and ran no sign-off; the routed figures in the table below are still R13's, from signoff's items run on R13's router output. Estimates scaled to match sign-off's extraction (R14, R15) matched the total capacitance of R13's slow extraction within 0.3%, but made repair congest the centre, and were dropped; the gap is left to the ECO stage, whose sizing on R13's extracted wires took setup from -2.563 ns to -0.062 ns in a trial. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. R16, one `make signoff` from a clean clone of commit 9a9daca, routed to zero markers and was stopped in its antenna rounds. R17 carried R16's routed layout on by make: its three antenna rounds left the 31 antenna nets as they were (the kit's diode placer stopped on DPL-0036 each time), and the ECO read -2.671 ns of setup on the extracted wires, sized it to -0.107 ns, and its router did not converge (1,833 markers after 10 passes), because the nets behind its new buffers had guides across the seam bank macros. Both faults are fixed in the flow (own diodes, one round to zero antenna nets on R16's layout in a scratch run; new nets take the guides of the net that they split) and not yet run to the end. R18, `make signoff` in a clean clone of 2a3aeaf that was carried to commit 1741246 during its detailed route, reached 0 overflow at its third global route and -0.280 ns there; its router ended with 20 Metal5 shorts against the macro grid's supply stripes, one round of the flow's diodes took its 28 antenna nets to 0, and its ECO read -2.839 ns and -0.059 ns of hold on the extracted wires before it was stopped at the landing (`runs/r18-release.rst`). No run since R08 has reached sign-off, so the routed figures in the table below are still R13's, from signoff's items on R13's router output. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -34,7 +34,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -2.491 ns, 391 endpoints, comparator's second stage into the union queue filter (R13 routed); -0.314 ns at global route after the third route (R16) | R13 routed, R16 |
+| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -2.491 ns, 391 endpoints, comparator's second stage into the union queue filter (R13 routed); -2.671 ns on R16's routed layout as the ECO stage reads its extraction, -0.107 ns after the ECO's sizing, before its router; -0.314 ns at global route after the third route (R16), -0.280 ns (R18) | R13 routed, R16, R17, R18 |
 | `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.564 ns, 1 endpoint, register-port crossing bound of 8.333 ns | R13 routed |
 | Hold, every corner, func and shift | >= 0 | -0.121 ns at the fast corner, 68 endpoints (merge results into the record macros); -0.059 ns slow, -0.072 ns typical | R13 routed |
 | `clk_core` insertion delay | <= 2.7 ns at every sink | 3.288 ns latest (comparator's first stage behind a gate clone), 2.177 ns mean, slow corner, `sg13g2_buf_2` at the pin | R13 routed, `scripts/check_clocks.tcl` |
@@ -48,7 +48,7 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement, east band inner end 64.9% (R13: 68.1%, 68.8%, 67.7%); up to 80.5% after repair | R16 |
 | Global-route overflow | 0 | 7 at the first route, 1 at the second, 4 at the third (R13: 0, 5, 9) | R16 |
 | Detailed route | no markers | 0 after pass 18 (R16); 0 after pass 14 and signoff's router check passes (R13) | R16, R13 |
-| Antennas | none | 1 net after three antenna rounds (30 before them); 31 before the rounds in R16 | R13, R16 `check_antennas` |
+| Antennas | none | 1 net after three antenna rounds (30 before them); 31 after R16's router and after R17's three rounds; 0 after one round of the flow's own diodes on R16's layout (scratch run) | R13, R16, R17 `check_antennas` |
 | Slew, capacitance and fanout | within Liberty and SDC limits | 171 slew and 65 capacitance pins over at the slow corner | R13 routed |
 | Static IR drop | <= 2% per rail | 0.11% VDD, 0.10% VSS (feed points of an assumed chip grid) | R08 sign-off |
 | DRC, LVS | clean | DRC 5,061 markers, LVS 1,483 shorts, all at router markers | R08 sign-off |
@@ -63,7 +63,13 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 
 ## Closed and open
 
-Changed since R13:
+Changed since R16:
+
+* The detailed route is a stage of its own (`flow/droute.tcl`, `make droute`), so that a change to the antenna rounds or the fill does not route the block again.
+* The route stage places its own antenna diodes: one `sg13g2_antennanp` beside each violated gate pin (`flow/diodes.tcl`), legalized with every other cell fixed, and the diode nets routed again with their old guides (`flow/reroute.tcl`). On R16's layout one round took 31 nets to 0 with no router marker (scratch run), where three rounds of `repair_antennas` had changed nothing (R17). The ECO adds diodes for any violation left before it, and runs one more round after its own route.
+* In the ECO, a net behind a new buffer takes the guides of the net that feeds the buffer (`flow/eco.tcl`); with the box of its pins, the nets behind long-wire buffers ran across the seam bank macros and the ECO's router stalled at about 2,000 markers (R17, `runs/r17-routed-eco.rst`).
+
+Changed from R13 to R16:
 
 * Tie cells are shared after global placement, up to 8 loads within 60 um (`flow/ties.tcl`): 4,851 of 6,042 ties and 35,207 um2 go. At global placement the east band inner end now passes at 64.9%, and the centre column (65.3%) and west band inner end (66.5%) are just over 65% (R16).
 * Clock gate groups are split by span (80 um half perimeter) as well as by count, so that no clone drives registers spread over hundreds of microns (R13: up to 725 um, 819 ps of clock slew). 734 gates in R16. Not yet measured on routed wires.
@@ -80,7 +86,7 @@ Open, with the figures above:
 
 ## Release 1.0
 
-Release 1.0 has not been made. The latest release run (R16) is `make signoff` in a clean clone of commit 9a9daca with an empty `build/`. It routed to zero markers and was stopped in the route stage's first antenna round, so it made no views, ran no ECO and no sign-off. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with that run complete.
+Release 1.0 has not been made. No `make signoff` of one commit has run to its end on the current design. R16 (commit 9a9daca) was stopped in its antenna rounds; R18 began as `make signoff` in a clean clone of commit 2a3aeaf, was carried to later commits of the route and ECO stages while it ran, and was stopped in its ECO at the landing. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with a complete run.
 
 ## Layout of the repository
 
