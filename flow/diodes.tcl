@@ -85,7 +85,9 @@ proc insert_diodes {report prefix} {
 # One round on a routed database: diodes for the violations of the report,
 # legalized with every other cell locked (flow/reroute.tcl), their nets
 # routed again, and the router run to its end. Returns the diode count.
-proc diode_round {report prefix tag drc_report} {
+# passes, when given, bounds the router's passes (the ECO's rounds); the
+# route stage runs the router to its end.
+proc diode_round {report prefix tag drc_report {passes {}}} {
   set block [ord::get_db_block]
   set diodes [insert_diodes $report $prefix]
   adopt_new_cells seam
@@ -114,7 +116,11 @@ proc diode_round {report prefix tag drc_report} {
   }
   reroute_nets [dict keys $nets]
   puts "$tag antenna round: $diodes diodes, [llength $moved] cells new or moved, [dict size $nets] nets routed again"
-  detailed_route -output_drc $drc_report -verbose 1
+  if {$passes eq ""} {
+    detailed_route -output_drc $drc_report -verbose 1
+  } else {
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $passes
+  }
   return $diodes
 }
 

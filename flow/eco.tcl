@@ -312,46 +312,74 @@ if {$needed} {
   lassign [reroute_nets $touched] pin_guided box_guided
   puts "ECO guides: $pin_guided touched nets keep theirs with one more at each pin, $box_guided new nets get the box of their pins"
   set_thread_count 14
+  # The router's passes are bounded. On R19's layout the ECO's router, run
+  # to its default of 64 passes, counted 13,070, 2,849, 2,525, 950, 591,
+  # 418, 281, 143, 125, 103, 87 and 79 markers after passes 0 to 11 at 4 to
+  # 13 minutes a pass, and had not ended when its session did: by pass 11
+  # the count falls by about a tenth a pass. The markers left after pass 12
+  # go to the marker rounds below, which route again only the nets that hold
+  # them (R19's route stage: 217 markers to 0 in four passes).
   # A router stop leaves wires removed, so the routed database is passed
   # on unchanged and the stop is reported.
-  if {[catch {detailed_route -output_drc $run_dir/7_eco_drc.rpt -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $run_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter 12} message]} {
     puts "ECO failed: detailed route stopped ($message), the routed database is passed on without the repair"
     file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
     exit
   }
-  if {[check_antennas -report_file $run_dir/eco_antenna.rpt] > 0} {
-    if {[catch {diode_round $run_dir/eco_antenna.rpt ANTENNA_ECO2 ECO $run_dir/7_eco_drc.rpt} message]} {
-      puts "ECO failed: detailed route stopped in the antenna round ($message), the routed database is passed on without the repair"
-      file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
-      exit
-    }
-  }
-  # Up to two rounds for the nets that hold the last markers, as in the
-  # route stage (flow/reroute.tcl).
-  set marker_rounds 0
-  while {$marker_rounds < 2} {
-    set channel [open $run_dir/7_eco_drc.rpt]
-    set markers [regexp -all {violation type} [read $channel]]
+  # Up to four rounds for the nets that hold the last markers, as in the
+  # route stage (flow/reroute.tcl), while no more than 400 are left and each
+  # round leaves fewer than the one before.
+  proc eco_markers {report} {
+    set channel [open $report]
+    set count [regexp -all {violation type} [read $channel]]
     close $channel
-    if {$markers == 0 || $markers > 200} {
-      break
-    }
+    return $count
+  }
+  set markers [eco_markers $run_dir/7_eco_drc.rpt]
+  puts "ECO markers after the bounded router: $markers"
+  set marker_rounds 0
+  set previous -1
+  while {$marker_rounds < 4 && $markers > 0 && $markers <= 400
+         && ($previous < 0 || $markers < $previous)} {
     incr marker_rounds
+    set previous $markers
     if {[catch {marker_round $run_dir/7_eco_drc.rpt ECO} message]} {
       puts "ECO failed: detailed route stopped in marker round $marker_rounds ($message), the routed database is passed on without the repair"
       file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
       exit
     }
+    set markers [eco_markers $run_dir/7_eco_drc.rpt]
+    puts "ECO markers after marker round $marker_rounds: $markers"
   }
   puts "ECO marker rounds $marker_rounds"
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
+  # One diode round for the antenna violations that the ECO's routing left,
+  # with its router bounded as a marker round's.
+  if {$markers == 0 && [check_antennas -report_file $run_dir/eco_antenna.rpt] > 0} {
+    if {[catch {diode_round $run_dir/eco_antenna.rpt ANTENNA_ECO2 ECO $run_dir/7_eco_drc.rpt 30} message]} {
+      puts "ECO failed: detailed route stopped in the antenna round ($message), the routed database is passed on without the repair"
+      file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+      exit
+    }
+    set markers [eco_markers $run_dir/7_eco_drc.rpt]
+    puts "ECO markers after the antenna round: $markers"
+  }
+  # A layout with router markers left is not passed on: the repaired
+  # database is kept beside it for its figures, the route stage's clean
+  # database goes on, and the timing misses stay listed.
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $run_dir/eco_after.spef
   read_extracted $run_dir/eco_after.spef
   eco_figures "after repair"
+  if {$markers > 0} {
+    write_db $run_dir/7_eco_markers.odb
+    puts "ECO failed: $markers router markers left after the bounded router and $marker_rounds marker rounds, the routed database is passed on without the repair (the repaired one is 7_eco_markers.odb)"
+    file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+    exit
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
 }
 
 puts "ECO antenna violations [check_antennas -report_file $run_dir/eco_antenna.rpt]"
