@@ -25,10 +25,32 @@ source flow/reroute.tcl
 set stray [remove_stray_diodes 25 ROUTE]
 if {[llength $stray] > 0} {
   reroute_nets $stray
-  detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1
+  detailed_route -output_drc $run_dir/7_route_drc.rpt -verbose 1 -droute_end_iter 30
   set markers [marker_count $run_dir/7_route_drc.rpt]
   puts "ROUTE markers after the stray diodes' nets were routed again: $markers"
 }
+
+# MARKERS LEFT BY THE ROUTER
+# The detailed route ends after pass 19 (flow/droute.tcl). The signal nets
+# that hold its last markers are routed again inside their guides
+# (flow/reroute.tcl), in up to three rounds while no more than 400 are left
+# and each round leaves fewer. Every router call of this stage is bounded
+# at 30 passes: an unbounded call on a layout with a few stubborn markers
+# runs its 64 passes at about 2 minutes each.
+proc marker_rounds {drc_report limit} {
+  upvar markers markers
+  set rounds 0
+  set previous -1
+  while {$rounds < $limit && $markers > 0 && $markers <= 400 && ($previous < 0 || $markers < $previous)} {
+    incr rounds
+    set previous $markers
+    marker_round $drc_report ROUTE
+    set markers [marker_count $drc_report]
+    puts "ROUTE markers after marker round $rounds: $markers"
+  }
+  return $rounds
+}
+set marker_rounds [marker_rounds $run_dir/7_route_drc.rpt 3]
 
 # ANTENNAS
 # One diode beside each violated gate pin (flow/diodes.tcl), legalized with
@@ -41,24 +63,19 @@ set antenna_round 0
 while {$markers <= 3000 && ![info exists ::env(ROUTE_STOP_AT_FOURTH)]
        && [check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 3} {
   incr antenna_round
-  diode_round $run_dir/antenna.rpt ANTENNA_ROUTE$antenna_round ROUTE $run_dir/7_route_drc.rpt
+  diode_round $run_dir/antenna.rpt ANTENNA_ROUTE$antenna_round ROUTE $run_dir/7_route_drc.rpt 30
   set markers [marker_count $run_dir/7_route_drc.rpt]
 }
 puts "ROUTE antenna repair rounds $antenna_round"
 
-# MARKERS LEFT
-# Up to two rounds in which the nets that hold the last markers are routed
-# again (flow/reroute.tcl), when no more than 200 are left; a diode round
-# follows if they bring an antenna violation.
-set marker_rounds 0
-while {$markers > 0 && $markers <= 200 && $marker_rounds < 2 && ![info exists ::env(ROUTE_STOP_AT_FOURTH)]} {
-  incr marker_rounds
-  marker_round $run_dir/7_route_drc.rpt ROUTE
-  set markers [marker_count $run_dir/7_route_drc.rpt]
-  puts "ROUTE markers after marker round $marker_rounds: $markers"
+# MARKERS LEFT AFTER THE ANTENNA ROUNDS
+# Up to two more marker rounds; a diode round follows if they bring an
+# antenna violation.
+if {![info exists ::env(ROUTE_STOP_AT_FOURTH)]} {
+  incr marker_rounds [marker_rounds $run_dir/7_route_drc.rpt 2]
   if {[check_antennas -report_file $run_dir/antenna.rpt] > 0 && $antenna_round < 4} {
     incr antenna_round
-    diode_round $run_dir/antenna.rpt ANTENNA_ROUTE$antenna_round ROUTE $run_dir/7_route_drc.rpt
+    diode_round $run_dir/antenna.rpt ANTENNA_ROUTE$antenna_round ROUTE $run_dir/7_route_drc.rpt 30
     set markers [marker_count $run_dir/7_route_drc.rpt]
   }
 }
