@@ -35,9 +35,41 @@ global_connect
 # registers as sinks of the one tree. Without the list the builder put
 # three buffers behind each of the 408 gates. Clock nets keep the default rule, because repair after
 # a tree with non-default rules stops on ODB-0445.
+# The builder places its branch points without regard to the macros. With
+# its obstruction-aware mode, on R22's placement, the branch points that fell
+# on seam bank 0's macros were moved to the macros' north edge, and one
+# level-6 buffer at (243, 506) um drove leaf buffers 520 to 740 um east of
+# it: 0.44 ns of wire delay into the leaf, and the latest sinks of the tree.
+# Without it the branch points are legalized off the macros beside their
+# sinks (up to 113 um of displacement): latest sink 1.859 ns where it was
+# 2.113 ns with the roots moved as below, register skew 0.353 ns where it
+# was 0.617 ns after the tree stage's repair (placement estimates).
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -apply_ndr none -repair_clock_nets -clk_nets {clk_core clk_cfg}
+  -distance_between_buffers 200 -apply_ndr none -no_obstruction_aware -repair_clock_nets -clk_nets {clk_core clk_cfg}
+
+# ROOTS AT THE CLOCK PINS
+# The builder puts each tree's root buffer at the centre of its sinks, so
+# the sg13g2_buf_2 that stands for the chip's driver at the clock pin drove
+# the wire from the north edge to the centre of the die: on R22's tree
+# 0.128 pF, 0.347 ns and 0.414 ns of slew at the pin for clk_core, whose
+# roots stood 310 and 520 um from it. Each root buffer is moved under its
+# clock pin, inside the core, so the buf_16 drives that wire: the latest
+# clk_core sink came 0.18 ns earlier on R22's placement (2.296 to 2.113 ns).
+foreach port {clk_core clk_cfg} {
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu 12.0]}]
+  set step 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    puts "CTS root [$inst getName] of $port moved from ([ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]) to the pin"
+    $inst setLocation [expr {$x + $step * [ord::microns_to_dbu 12.0]}] $y
+    $inst setPlacementStatus PLACED
+    incr step
+  }
+}
 
 # FANOUT OF TREE BUFFERS
 # The builder left the root of the small clk_cfg tree with 16 loads in R08.
