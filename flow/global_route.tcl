@@ -34,14 +34,20 @@ source flow/report_timing.tcl
 # the ECO stage on extracted wires.
 
 # REPAIR ON ROUTE PARASITICS
-# Repair reads the first route's parasitics, and the nets that it adds or
-# moves keep their old estimate until the whole design is routed again. An
-# incremental route after the first repair ran for over 25 minutes on one
-# thread without ending, while a second full route takes about 6.
+# Repair reads the first route's parasitics. An incremental route after the
+# first repair ran for over 25 minutes on one thread without ending, while
+# a full route takes 1 to 2 minutes (R22), so the design is routed again in
+# full wherever a repair has changed nets.
 repair_design -slew_margin 20 -cap_margin 20
 adopt_new_cells seam
 detailed_placement
 
+# The buffers that repair_design puts on a routed net leave that net's route
+# short of their pins, and the timer then stops on RSZ-0074 when repair
+# updates the net (the tree trials on R22's placement: a port's input
+# buffer with a new fanout buffer, twice). The design is routed again
+# before the setup repair, which then also reads routes for the new nets.
+route_with_report $run_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 5000
 remove_buffer_chains
@@ -61,6 +67,10 @@ set timing_report $run_dir/groute_timing_second.rpt
 set timing_stage "second global route before its repair"
 source flow/report_timing.tcl
 repair_design -slew_margin 20 -cap_margin 20
+adopt_new_cells seam
+legalize_new_cells
+route_with_report $run_dir/congestion_second_repaired.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 5000
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
