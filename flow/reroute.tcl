@@ -88,9 +88,18 @@ proc reroute_nets {nets} {
           }
         }
         if {$distance > 0} {
+          # The pin box reaches to the nearest point of that guide, not over
+          # the whole guide. On R22's ECO a resized wire buffer that the
+          # locked legalization had carried 112 um west took in a Metal3
+          # guide of 929 um along the south margin, and the joined box,
+          # 943 by 117 um on Metal1 to Metal5, lay over seam bank 0's low
+          # macro: the router ran the net across it, 173 of the 244 markers
+          # left after the ECO's pass 12.
           lassign $nearest g0 h0 g1 h1
-          set box [list [expr {min([lindex $box 0], $g0)}] [expr {min([lindex $box 1], $h0)}] \
-            [expr {max([lindex $box 2], $g1)}] [expr {max([lindex $box 3], $h1)}]]
+          set near_x [expr {max($g0, min($g1, ([lindex $box 0] + [lindex $box 2]) / 2))}]
+          set near_y [expr {max($h0, min($h1, ([lindex $box 1] + [lindex $box 3]) / 2))}]
+          set box [list [expr {min([lindex $box 0], $near_x)}] [expr {min([lindex $box 1], $near_y)}] \
+            [expr {max([lindex $box 2], $near_x)}] [expr {max([lindex $box 3], $near_y)}]]
         }
         lappend joined $box
       }
