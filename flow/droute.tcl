@@ -13,10 +13,10 @@ set block [ord::get_db_block]
 # pass 4 leaves thousands of markers is stopped by hand (R08, R12: passes of
 # 10 to 20 minutes each). ROUTE_STOP_AT_FOURTH ends the call after pass 4
 # for experiments (flow/route.tcl then skips the antenna rounds).
-# The call ends after pass 19. R21's router had 6 markers after pass 15,
+# The call ends after pass 20 (its 21st). R21's router had 6 markers after pass 15,
 # 50 minutes after its start, and took 2 h 10 min more, at about 2 minutes a
 # pass, to clear them; R22 repeated R21's counts pass for pass. The markers
-# left after pass 19 go to the route stage's marker rounds, which route
+# left after pass 20 go to the route stage's marker rounds, which route
 # again only the nets that hold them (flow/route.tcl).
 set_thread_count 14
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -31,7 +31,7 @@ if {[llength $stray] > 0} {
 }
 
 # MARKERS LEFT BY THE ROUTER
-# The detailed route ends after pass 19 (flow/droute.tcl). The signal nets
+# The detailed route ends after pass 20 (flow/droute.tcl). The signal nets
 # that hold its last markers are routed again inside their guides
 # (flow/reroute.tcl), in up to three rounds while no more than 400 are left
 # and each round leaves fewer. Every router call of this stage is bounded

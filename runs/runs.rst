@@ -246,3 +246,23 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 0 router markers at the detailed route's end (3 h 0 min at 14 threads)
      - 65.7% of the core less macros after the tree and repair
      - r21-release
+   * - R22
+     - de89a5e RTL, clean clone of d52fd3e carried to c5b29ce and 8c94ae7 before the stages that read the changed files (``make signoff``), new machine
+     - ECO, first marker round (stopped); sign-off of the route-stage layout in a scratch clone of 8c94ae7
+     - R21's to the third route (-0.279); -2.916 func on the extracted route-stage layout (sign-off); -0.001 after the ECO's sizing, before its routing
+     - -196.5 endpoint TNS, func (sign-off)
+     - +0.034 ns, every corner (sign-off)
+     - R21's
+     - 5 after the detailed route's 21 passes (1 h 9 min), 0 after one marker round; kit deck clean; LVS clean; 1 antenna net; ECO router 244 after 12 passes
+     - 674,398 (sign-off)
+     - r22-release
+   * - R22 tree trials
+     - R22's placement, flow of ce160ae and fa0b032 in a scratch folder
+     - global route
+     - -0.153 after the tree, -2.286 before the first repair, -0.356 before the second, -0.283 after the third route
+     - -1.3 after the third route
+     - not measured
+     - 3 at the first route, 8 after the first repair_design, 7 at the second, 4 after the second repair_design, 3 at the third
+     - not run
+     - 65.9% of the core less macros after the tree and repair
+     - r22-release

@@ -2,9 +2,9 @@
 
 Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector images the wafer in swaths that overlap by two rows and labels defect blobs inside each swath. This block joins the blobs that cross each seam with a union-find over two SRAM label tables, merges their bounding box, pixel count, peak and region set at one root, and sends one record for every finished blob. It is built on IHP SG13G2 at 120 MHz with eight SRAM macros, and kept on sky130 as a synthesized reference from the same RTL.
 
-![Routed layout of run R19 after its route stage, before the ECO](runs/r19-routed.png)
+![Routed layout of run R22 after its route stage, before the ECO](runs/r22-routed.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. R19, `make signoff` in a clean clone of commit b1b58fc, carried to ea2623d for its route stage, is the first make-built layout of the current design with 0 router markers and 0 antenna violations. Signoff on its route-stage layout, before the ECO, passes routing, antennas, LVS, IR drop, power, gate simulation, equivalence and the shift crossing bound; it fails on setup (-3.943 ns) and hold (-0.103 ns), which the ECO repairs, on 307 M5.b markers at the power grid's Metal5 straps, on clock slew (347.5 ps) and port skew (0.856 ns), and on 325 ports without a buffer (`runs/r19-release.rst`). The straps, the port buffers and the clock gate clones' boxes are fixed in the flow since, and not yet run to a routed layout. No ECO has yet ended on a routed layout: R18's stalled after pass 21 at 85 markers, and R19's was stopped at the landing. R21, `make signoff` in a clean clone of commit 08cbc73 (the flow files of fae234d, with every fix above), reached -0.279 ns after its third global route and ended its detailed route with 0 markers in 3 h 0 min; it was stopped in its route stage's first antenna round at the landing, so its later figures are not measured (`runs/r21-release.rst`). Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. R22, `make signoff` in a clean clone of commit d52fd3e carried to 8c94ae7 before the stages that read the changed files, went from synthesis to a routed layout with 0 router markers: 15 minutes to global route, a detailed route bounded at 21 passes (1 h 9 min, 5 markers; an unbounded first call had been stopped after 58 minutes) and a route stage of 31 minutes that cleared the markers in one marker round. Signoff on that route-stage layout, before the ECO, passes routing, LVS, the kit's DRC deck, hold at every corner, port skew, IR drop, power, gate simulation, equivalence and the shift crossing bound, and `scripts/check_clocks.tcl` measures a `clk_core` insertion of 2.634 ns against 2.7 ns; it fails on setup (-2.916 ns, 447 endpoints), one antenna net (ratio 201.01 against 200), clock slew (304.04 ps at 15 pins), slew and capacitance at 137 and 66 pins, the macro leads before the ECO's retune, and density (`runs/r22-release.rst`). R22's ECO sized the setup miss to -0.001 ns on the extracted wires, but its bounded router left 244 markers, 173 of them on one net whose rerouting guide crossed a macro; that guide is fixed since (`flow/reroute.tcl`) and the ECO has not yet ended on a routed layout. The tree and global-route changes since R22 (`flow/cts.tcl`, `flow/global_route.tcl`) are judged at global route only. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -30,38 +30,46 @@ The outline at the freeze:
 
 ## Targets against results
 
-Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. R08 ran the netlist of commit 58d7255, R12 to R19 that of commit de89a5e. "R13 routed" is signoff's items run on R13's layout after detailed routing, before its antenna rounds and ECO; "R18 sign-off" and "R19 sign-off" are signoff on the views of that run's route-stage database in a scratch clone, before the ECO.
+Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. R08 ran the netlist of commit 58d7255, R12 to R22 that of commit de89a5e. "R22 sign-off" is signoff on the views of R22's route-stage database in a scratch clone of 8c94ae7, before the ECO. "R13 routed" is signoff's items run on R13's layout after detailed routing, before its antenna rounds and ECO; "R18 sign-off" and "R19 sign-off" are signoff on the views of that run's route-stage database in a scratch clone, before the ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -3.943 ns, 450 endpoints, comparator's second stage into the union queue filter, before the ECO (R19 sign-off; R18 -2.839 ns); -0.165 ns after the ECO's sizing on R18's layout, whose router did not end | R19 sign-off, R18 |
-| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | passes, the register-port crossing bound of 8.333 ns included (R18: -0.211 ns, 1 endpoint) | R19 sign-off |
-| Hold, every corner, func and shift | >= 0 | -0.103 ns at the fast corner (44 endpoints) and -0.041 ns at typical (6), merge results into the record macros, before the ECO | R19 sign-off |
-| `clk_core` insertion delay | <= 2.7 ns at every sink | 3.082 ns latest (`u_compare.first_stored_labels[64]_reg`), slow corner, `sg13g2_buf_2` at the pin (R18: 3.170 ns) | R19 sign-off, `scripts/check_clocks.tcl` |
-| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 1.085 and 1.091 ns at seam bank 1, 0.272 to 0.299 ns at record macro 1 and seam bank 0, the rest within the window, before the ECO's retune | R19 sign-off, `scripts/check_clocks.tcl` |
-| Clock slew at typical | <= 150 ps | 347.5 ps at 104 of 4,739 clock pins (R18: 327.89 ps at 85, 84 of them behind 14 six-register clones); port skew 0.856 ns slow and 0.552 ns typical against 0.5 ns | R19 sign-off, R18 sign-off |
+| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -2.916 ns, 447 endpoints, comparator's second stage into the union queue filter, before the ECO (R19: -3.943 ns); -0.001 ns after R22's ECO sizing on the wires before its repair, whose router did not end | R22 sign-off, R22 ECO |
+| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | passes, the register-port crossing bound of 8.333 ns included | R22 sign-off |
+| Hold, every corner, func and shift | >= 0 | passes at every corner, +0.034 ns at the fast corner, before the ECO (R19: -0.103 ns) | R22 sign-off |
+| `clk_core` insertion delay | <= 2.7 ns at every sink | 2.634 ns latest (`u_input.last_word[4]_reg`), slow corner, `sg13g2_buf_2` at the pin, passes (R19: 3.082 ns); the tree of ce160ae gives 1.912 ns where R22's tree gave 2.336 ns on placement estimates, not yet routed | R22 sign-off, `scripts/check_clocks.tcl`; R22 tree trials |
+| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.891 and 0.910 ns at seam bank 1, 0.268 and 0.296 ns at the record macros, the rest within the window, before the ECO's retune | R22 sign-off, `scripts/check_clocks.tcl` |
+| Clock slew at typical | <= 150 ps | 304.04 ps at 15 of 4,739 clock pins (R19: 347.5 ps at 104); port skew passes (R19: 0.856 ns) | R22 sign-off |
 | Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload` |
 | Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
 | Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
 | Size | about 31,000 cells, 8 macros | 33,414 logic cells, 8 macros | synthesis of de89a5e |
 | Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts; 65.2% after the tree and repair with shared ties (R13: 67.3%) | R08, R16 |
-| Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement, east band inner end 64.9% (R13: 68.1%, 68.8%, 67.7%); at the final layout input fence 68.2%, seam fence 65.7%, east band inner end 71.4% (`scripts/check_floorplan.tcl`) | R16, R19 sign-off |
-| Global-route overflow | 0 | 5 at the first route, 0 at the second, 4 at the third (R18: 5, 2, 0) | R19 |
-| Detailed route | no markers | signoff's router check passes; 0 markers after the route stage (2 at the router's end, on a net to a stray diode) | R19 sign-off, R19 |
-| Antennas | none | signoff's antenna check passes; 0 violations after the route stage | R19 sign-off, R19 `check_antennas` |
-| Slew, capacitance and fanout | within Liberty and SDC limits | 127 slew and 57 capacitance pins over at the slow corner before the ECO; 325 ports without a buffer | R19 sign-off |
-| Static IR drop | <= 2% per rail | 0.115% VDD, 0.092% VSS (feed points of an assumed chip grid) | R19 sign-off |
-| DRC, LVS | clean | LVS clean; DRC 307 M5.b at the power grid's Metal5 straps (fixed in the flow, not yet run), every other rule clean | R19 sign-off |
-| Power, workload | recorded | 29.81 mW at the typical corner, 100% of pins annotated (R08: 23.6 mW) | R19 sign-off |
+| Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement, east band inner end 64.9% (R13: 68.1%, 68.8%, 67.7%); at the final layout input fence 70.6%, seam fence 66.0%, centre column 77.5%, west band inner end 81.1%, east band inner end 71.5% (`scripts/check_floorplan.tcl`) | R16, R22 sign-off |
+| Global-route overflow | 0 | 2 at the first route, 10 at the second, 9 at the third (violations in the congestion report) | R22 |
+| Detailed route | no markers | signoff's router check passes; 5 markers after the detailed route's 21 passes, 0 after the route stage's first marker round | R22 sign-off, R22 |
+| Antennas | none | 1 net, ratio 201.01 against 200 (`u_seam_buffer.capture0[35]`), whose diode the locked legalization carried 84 um away in each round (R19: passes) | R22 sign-off |
+| Slew, capacitance and fanout | within Liberty and SDC limits | 137 slew and 66 capacitance pins over at the slow corner before the ECO; every port buffered | R22 sign-off |
+| Static IR drop | <= 2% per rail | passes (feed points of an assumed chip grid); R19: 0.115% VDD, 0.092% VSS | R22 sign-off, R19 sign-off |
+| DRC, LVS | clean | LVS clean; the kit's DRC deck clean (R19: 307 M5.b, fixed in the strap offsets since) | R22 sign-off |
+| Power, workload | recorded | 29.99 mW (R19: 29.81 mW) | R22 sign-off |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 control | bench of 2f10ee2 |
 | Coverage | 90% lines and branches | 99.68% lines, 99.22% branches | bench of 2f10ee2 |
-| Gate simulation, IHP netlists | all runs pass | 24 of 24 (synthesized and final netlists) | R19 sign-off |
-| Equivalence, RTL against final netlist | proved | 164 of 164 outputs and 4,739 of 4,739 registers proved equal to the synthesized netlist | R19 sign-off |
-| Scan shift, every chain of the final netlist | passes | 9 chains, pass; the three broken copies are rejected for their own reasons with the case of c6c9d02 | R19 sign-off, `tests/scan` |
-| Four-state run of the final netlist | no control output unknown after reset | pass | R19 sign-off, `tests/xprop` |
+| Gate simulation, IHP netlists | all runs pass | 24 of 24 (synthesized and final netlists) | R22 sign-off |
+| Equivalence, RTL against final netlist | proved | passes (6 of 6 items); R19: 164 of 164 outputs and 4,739 of 4,739 registers proved equal | R22 sign-off, R19 sign-off |
+| Scan shift, every chain of the final netlist | passes | 9 chains (581 and 582 flops, 86 on `clk_cfg`), pass; the broken copies are rejected | R22 sign-off, `tests/scan` |
+| Four-state run of the final netlist | no control output unknown after reset | pass | R22 sign-off, `tests/xprop` |
 | sky130 reference netlist through the bench | passes | all twelve runs pass from three random starts and all ones | sky130 sign-off (R08) |
 
 ## Closed and open
+
+Changed since R21, each from a cause that R21's or R22's run named:
+
+* The detailed route ends after pass 20 (`flow/droute.tcl`), and the route stage first routes again the nets that hold the last markers; every router call of the route stage is bounded at 30 passes (`flow/route.tcl`). R21's router had spent 2 h 10 min clearing its last 6 markers; R22's route stage cleared its 5 in one round of 14 passes.
+* The ECO's router is bounded at 12 passes, followed by up to four marker rounds and one bounded diode round; a layout left with markers is not passed on (`flow/eco.tcl`). Not yet ended on a routed layout.
+* A rerouted net's pin guide reaches to the nearest point of its nearest old guide, not over the whole guide (`flow/reroute.tcl`): R22's ECO routed one net across seam bank 0's low macro through such a guide. Checked by replaying R22's ECO to its guides; not yet routed.
+* The tree is built without the obstruction-aware mode and its root buffers stand under the clock pins (`flow/cts.tcl`): latest sink 1.912 ns where R22's tree gave 2.336 ns, register skew 0.353 ns where it gave 0.617 ns, on placement estimates after the tree stage. Judged at global route only.
+* Global route routes the design again after each `repair_design` (`flow/global_route.tcl`), since the new tree's first repair stopped on RSZ-0074 on a net whose route no longer reached its new buffer.
 
 Changed since R18's route stage, each from a cause that R18's sign-off or R19's router named:
 
@@ -88,14 +96,15 @@ Changed from R13 to R16:
 
 Open, with the figures above:
 
-* Setup and hold on extracted wires: the ECO's sizing reached -0.165 ns on R18's layout, and no ECO router has run to its end. R18's stalled at 71 to 107 markers from pass 12 on (no Metal5 obstruction, stray diodes in place); R19's was stopped at the landing.
-* Clock insertion (3.082 ns), port skew (0.856 ns) and clock slew (347.5 ps) on R19's layout; the clone box change is not yet routed, and the insertion needs its own fix.
-* Density: the centre column and the west band inner end at global placement; the input fence, seam fence and east band inner end at the final layout; up to 80.1% after the tree and repair.
-* The M5.b fix, the port buffers and the clone boxes change the power grid, placement and tree, so they need a new run from the power grid on.
+* Setup on extracted wires (-2.916 ns on R22's route-stage layout, -0.279 ns on its global route): the ECO's sizing reaches -0.001 ns on the wires before its repair (R22), and no ECO router has run to its end. R22's left 244 markers after its 12 passes, 173 of them on one net through a guide over a macro (fixed since, not yet routed); R18's and R19's were stopped.
+* The macro clock leads before the ECO's retune, clock slew (304.04 ps at 15 pins) and slew and capacitance at 137 and 66 pins, all on R22's route-stage layout, which the ECO is to repair.
+* One antenna net on R22's layout (ratio 201.01 against 200), whose diode the locked legalization carried 84 um away in each of the route stage's rounds.
+* Density: up to 81.1% at the west band's inner end and 77.5% in the centre column after the tree and repair (R22), against 65%.
+* The R20 to R21 difference after the first global-route repair (runs/r21-release.rst) is not explained; R21 and R22 agreed to the marker.
 
 ## Release 1.0
 
-Release 1.0 has not been made. No `make signoff` of one commit has run to its end on the current design. R19 began as `make signoff` in a clean clone of commit b1b58fc, was carried to later commits of the route stage while it ran, routed clean, and was stopped in its ECO at the landing. Signoff's items have run on R18's and R19's route-stage layouts in scratch clones only. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with a complete run.
+Release 1.0 has not been made. No `make signoff` of one commit has run to its end on the current design. R22 began as `make signoff` in a clean clone of commit d52fd3e, was carried to c5b29ce and 8c94ae7 before the stages that read the changed files, routed clean, and was stopped in its ECO's first marker round. Signoff's items have run on the route-stage layouts of R18, R19 and R22 in scratch clones only. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with a complete run.
 
 ## Layout of the repository
 
