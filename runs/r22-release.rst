@@ -144,3 +144,16 @@ The latest sinks were behind one level-6 buffer of the register tree, ``clkbuf_6
      - 1.245 / 1.636 / 1.856
 
 The fifth trial became the flow (commit ce160ae). Through the branch and the tree stage's repair it gives a latest sink of 1.912 ns (R22: 2.336 ns), register skew 0.353 ns (0.617 ns), macro leads 0.396 to 0.458 ns, and -0.153 ns of setup on placement estimates (R22: -0.063 ns, the same 39-level path from ``u_seam_buffer.read_pointer[1]``). Its global route stopped on RSZ-0074 in the first repair: ``repair_design`` had put a fanout buffer on a port's input net, whose route then reached 3 of its 4 pins. With the design routed again after each ``repair_design`` (commit fa0b032), the trial read -2.286 ns before the first repair (R22: -1.578 ns), -0.356 ns before the second (-1.136 ns) and -0.283 ns after the third route (-0.279 ns), overflow 3 at the third route (9), 65.9% of the core less macros (65.7%), centre column 77.7% (77.5%), west band inner end 80.8% (81.1%). Neither change has been routed in detail.
+
+ECO replay with the guide fix
+-----------------------------
+
+The ECO of commit 2375a5c (the guide join of ``flow/reroute.tcl`` fixed) was run again on R22's ``7_route.odb`` in a scratch folder, from 20:12, beside the landing work. Its extraction, repair and legalization gave the same figures as R22's ECO (-2.916 ns read, 468 new or resized cells, 1,037 nets routed again). Markers after each of the bounded router's passes:
+
+.. code-block:: text
+
+   pass             0      1      2      3    4    5    6    7    8    9   10   11   final check
+   R22's ECO   14,504  3,293  2,916  1,261  822  715  680  560  513  473  425  409   244
+   replay      13,594  3,054  2,509    993  574  447  301  199  131  117   35   14    14
+
+The replay's first marker round, on the 10 nets of the 14 markers, was running at the landing and was stopped, so this ECO has no end and no timing after its routing either. It shows that the join over the macro was the cause of the markers that did not fall in R22's ECO.

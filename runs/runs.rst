@@ -266,3 +266,13 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - not run
      - 65.9% of the core less macros after the tree and repair
      - r22-release
+   * - R22 ECO replay
+     - R22's route-stage layout, ECO of 2375a5c in a scratch folder
+     - ECO, first marker round (stopped at the landing)
+     - -2.916 read, -0.001 after the ECO's sizing, before its routing
+     - not measured
+     - not measured
+     - not run
+     - 14 markers after the ECO router's 12 passes (R22's ECO: 244)
+     - R22's
+     - r22-release

@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Routed layout of run R22 after its route stage, before the ECO](runs/r22-routed.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. R22, `make signoff` in a clean clone of commit d52fd3e carried to 8c94ae7 before the stages that read the changed files, went from synthesis to a routed layout with 0 router markers: 15 minutes to global route, a detailed route bounded at 21 passes (1 h 9 min, 5 markers; an unbounded first call had been stopped after 58 minutes) and a route stage of 31 minutes that cleared the markers in one marker round. Signoff on that route-stage layout, before the ECO, passes routing, LVS, the kit's DRC deck, hold at every corner, port skew, IR drop, power, gate simulation, equivalence and the shift crossing bound, and `scripts/check_clocks.tcl` measures a `clk_core` insertion of 2.634 ns against 2.7 ns; it fails on setup (-2.916 ns, 447 endpoints), one antenna net (ratio 201.01 against 200), clock slew (304.04 ps at 15 pins), slew and capacitance at 137 and 66 pins, the macro leads before the ECO's retune, and density (`runs/r22-release.rst`). R22's ECO sized the setup miss to -0.001 ns on the extracted wires, but its bounded router left 244 markers, 173 of them on one net whose rerouting guide crossed a macro; that guide is fixed since (`flow/reroute.tcl`) and the ECO has not yet ended on a routed layout. The tree and global-route changes since R22 (`flow/cts.tcl`, `flow/global_route.tcl`) are judged at global route only. Every miss stands in `signoff/pending` with its figure.
+**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. R22, `make signoff` in a clean clone of commit d52fd3e carried to 8c94ae7 before the stages that read the changed files, went from synthesis to a routed layout with 0 router markers: 15 minutes to global route, a detailed route bounded at 21 passes (1 h 9 min, 5 markers; an unbounded first call had been stopped after 58 minutes) and a route stage of 31 minutes that cleared the markers in one marker round. Signoff on that route-stage layout, before the ECO, passes routing, LVS, the kit's DRC deck, hold at every corner, port skew, IR drop, power, gate simulation, equivalence and the shift crossing bound, and `scripts/check_clocks.tcl` measures a `clk_core` insertion of 2.634 ns against 2.7 ns; it fails on setup (-2.916 ns, 447 endpoints), one antenna net (ratio 201.01 against 200), clock slew (304.04 ps at 15 pins), slew and capacitance at 137 and 66 pins, the macro leads before the ECO's retune, and density (`runs/r22-release.rst`). R22's ECO sized the setup miss to -0.001 ns on the extracted wires, but its bounded router left 244 markers, 173 of them on one net whose rerouting guide crossed a macro; with that guide fixed (`flow/reroute.tcl`), a replay of the ECO on the same layout left 14 markers after the 12 passes, and was stopped in its first marker round at the landing, so the ECO has not yet ended on a routed layout. The tree and global-route changes since R22 (`flow/cts.tcl`, `flow/global_route.tcl`) are judged at global route only. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -67,7 +67,7 @@ Changed since R21, each from a cause that R21's or R22's run named:
 
 * The detailed route ends after pass 20 (`flow/droute.tcl`), and the route stage first routes again the nets that hold the last markers; every router call of the route stage is bounded at 30 passes (`flow/route.tcl`). R21's router had spent 2 h 10 min clearing its last 6 markers; R22's route stage cleared its 5 in one round of 14 passes.
 * The ECO's router is bounded at 12 passes, followed by up to four marker rounds and one bounded diode round; a layout left with markers is not passed on (`flow/eco.tcl`). Not yet ended on a routed layout.
-* A rerouted net's pin guide reaches to the nearest point of its nearest old guide, not over the whole guide (`flow/reroute.tcl`): R22's ECO routed one net across seam bank 0's low macro through such a guide. Checked by replaying R22's ECO to its guides; not yet routed.
+* A rerouted net's pin guide reaches to the nearest point of its nearest old guide, not over the whole guide (`flow/reroute.tcl`): R22's ECO routed one net across seam bank 0's low macro through such a guide. A replay of R22's ECO with it left 14 markers after the router's 12 passes where R22's left 244.
 * The tree is built without the obstruction-aware mode and its root buffers stand under the clock pins (`flow/cts.tcl`): latest sink 1.912 ns where R22's tree gave 2.336 ns, register skew 0.353 ns where it gave 0.617 ns, on placement estimates after the tree stage. Judged at global route only.
 * Global route routes the design again after each `repair_design` (`flow/global_route.tcl`), since the new tree's first repair stopped on RSZ-0074 on a net whose route no longer reached its new buffer.
 
@@ -96,7 +96,7 @@ Changed from R13 to R16:
 
 Open, with the figures above:
 
-* Setup on extracted wires (-2.916 ns on R22's route-stage layout, -0.279 ns on its global route): the ECO's sizing reaches -0.001 ns on the wires before its repair (R22), and no ECO router has run to its end. R22's left 244 markers after its 12 passes, 173 of them on one net through a guide over a macro (fixed since, not yet routed); R18's and R19's were stopped.
+* Setup on extracted wires (-2.916 ns on R22's route-stage layout, -0.279 ns on its global route): the ECO's sizing reaches -0.001 ns on the wires before its repair (R22), and no ECO router has run to its end. R22's left 244 markers after its 12 passes, 173 of them on one net through a guide over a macro; with the guide fixed, a replay left 14 and was stopped in its first marker round; R18's and R19's were stopped.
 * The macro clock leads before the ECO's retune, clock slew (304.04 ps at 15 pins) and slew and capacitance at 137 and 66 pins, all on R22's route-stage layout, which the ECO is to repair.
 * One antenna net on R22's layout (ratio 201.01 against 200), whose diode the locked legalization carried 84 um away in each of the route stage's rounds.
 * Density: up to 81.1% at the west band's inner end and 77.5% in the centre column after the tree and repair (R22), against 65%.
