@@ -22,6 +22,8 @@ foreach region [$block getRegions] {
 if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10} message]} {
   puts "ANTENNA repair stopped: $message"
 }
+source flow/diodes.tcl
+puts "ANTENNA [group_diodes_with_gates] diodes join their gates' fences"
 adopt_new_cells seam
 legalize_new_cells
 # Diodes that the legalization carried far from their pins protect no pin and
@@ -30,7 +32,6 @@ legalize_new_cells
 # one net wired across seam bank 1's high macro to such a diode. They are
 # removed (flow/diodes.tcl); the route stage adds its own diodes where
 # check_antennas still finds a violation on the routed wires.
-source flow/diodes.tcl
 remove_stray_diodes 25 ANTENNA
 check_placement -verbose
 global_connect

@@ -78,8 +78,52 @@ proc insert_diodes {report prefix} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    # A diode outside its gate's fence is legalized out of the fence. In
+    # R22's route stage the diode of u_seam_buffer.g910/A1, a gate in the
+    # seam fence, was carried 84 um out of it in each of four rounds.
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] addInst $diode
+    }
   }
   return $count
+}
+
+# DIODES IN THEIR GATES' FENCES
+# Each diode of repair_antennas that joins no group goes into the group of
+# the nearest gate on its net, so that the legalizer keeps it beside that
+# gate, in the seam fence too. Returns how many joined a group.
+proc group_diodes_with_gates {} {
+  set block [ord::get_db_block]
+  set grouped 0
+  foreach diode [$block getInsts] {
+    if {[[$diode getMaster] getName] ne "sg13g2_antennanp" || [$diode getGroup] ne "NULL"} {
+      continue
+    }
+    set net [[$diode findITerm A] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$diode getLocation] x y
+    set nearest ""
+    set best -1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [$inst getLocation] gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $inst
+      }
+    }
+    if {$nearest ne "" && [$nearest getGroup] ne "NULL"} {
+      [$nearest getGroup] addInst $diode
+      incr grouped
+    }
+  }
+  return $grouped
 }
 
 # One round on a routed database: diodes for the violations of the report,
