@@ -96,6 +96,22 @@ if {$kit eq "ihp"} {
     puts stderr "kit_setup: no RC settings read"
     exit 1
   }
+
+  # The platform gives Metal5 0.086 fF/um and Metal4 0.166 fF/um. On R22's
+  # routed layout, a least-squares fit of each net's extracted capacitance
+  # (typical rules) to its routed length by layer gave 0.164, 0.185, 0.193
+  # and 0.189 fF/um on Metal2 to Metal5: Metal2 and Metal3 as the platform
+  # has them, Metal5 more than twice its value. Nets over 600 um, which run
+  # 46% of their length on Metal5, held 1.46 to 1.50 times their estimated
+  # capacitance, so global-route repair left weak drivers on them.
+  set measured {Metal4 1.93E-04 Metal5 1.89E-04}
+  foreach {layer capacitance} $measured {
+    if {![regsub -line "^(set_layer_rc -layer $layer -resistance \\S+) -capacitance \\S+$" \
+          $rc "\\1 -capacitance $capacitance" rc]} {
+      puts stderr "kit_setup: no $layer RC line to correct"
+      exit 1
+    }
+  }
   write_file $out/rc.tcl $rc
   exit 0
 }
