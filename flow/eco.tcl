@@ -87,6 +87,7 @@ proc eco_figures {stage} {
   return [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
 }
 
+file delete -force $run_dir/eco_after.spef
 set ::env(EXTRACT_DB) $run_dir/7_route.odb
 set ::env(EXTRACT_SPEF) $run_dir/eco_before.spef
 exec openroad -no_init -exit flow/extract.tcl > $run_dir/7_eco_extract.log 2>@1
@@ -146,6 +147,86 @@ if {$antennas > 0} {
   set needed 1
 }
 
+# CLOCK SLEW
+# Clock drivers over the specification's 150 ps at typical on the extracted
+# wires (flow/clock_slew.tcl). A clock gate clone is split once more across
+# the longer side of its registers' box, since sg13g2_slgcp_1 has no larger
+# size. On R23's route-stage layout one clone of six registers in a 54 um
+# box read 158 ps. A tree buffer is upsized.
+set ::env(CHECK_DB) $run_dir/7_route.odb
+set ::env(CHECK_SPEF) $run_dir/eco_before.spef
+set ::env(CHECK_OUT) $run_dir/eco_clock_slew.txt
+set ::env(CLOCK_SLEW_LIMIT) 0.150
+exec openroad -no_init -exit flow/clock_slew.tcl > $run_dir/7_eco_clock_slew.log 2>@1
+set clock_fixes {}
+set channel [open $run_dir/eco_clock_slew.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line driver slew
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} {
+    error "clock driver $driver of the slew list is not in the database"
+  }
+  lappend clock_fixes $inst
+  puts [format "ECO clock slew: %s (%s) %.1f ps at typical" $driver [[$inst getMaster] getName] [expr {$slew * 1000}]]
+}
+close $channel
+if {[llength $clock_fixes] > 0} {
+  set needed 1
+}
+
+proc split_clock_gate {gate} {
+  set block [ord::get_db_block]
+  set out [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set number 0
+  while {[$block findInst "[$gate getName]_split$number"] ne "NULL"} {
+    incr number
+  }
+  set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$number"]
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$out getName]_split$number"]
+  $net setSigType [$out getSigType]
+  [$clone findITerm GCLK] connect $net
+  set x 0
+  set y 0
+  foreach load [lrange $sorted $half end] {
+    lassign $load iterm load_x load_y
+    $iterm disconnect
+    $iterm connect $net
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [expr {[llength $sorted] - $half}]
+  $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $clone setPlacementStatus PLACED
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] addInst $clone
+  }
+  return 1
+}
+
 # REPAIR ON THE ROUTED DATABASE
 # Every net whose pins change, or whose cells move, loses its wires and is
 # routed again, and the router then checks the whole block.
@@ -171,6 +252,20 @@ if {$needed} {
   }
 
   remove_fillers
+  foreach inst $clock_fixes {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      if {[split_clock_gate $inst]} {
+        puts "ECO clock slew: [$inst getName] split in two"
+      }
+    } elseif {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 16} {
+      set larger [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+      $inst swapMaster $larger
+      puts "ECO clock slew: [$inst getName] $master to [$larger getName]"
+    } else {
+      puts "ECO clock slew: [$inst getName] ($master) left as it is"
+    }
+  }
   if {$antennas > 0} {
     puts "ECO [insert_diodes $run_dir/eco_antenna_before.rpt ANTENNA_ECO] diodes for the route stage's antenna violations"
   }
@@ -386,3 +481,14 @@ puts "ECO antenna violations [check_antennas -report_file $run_dir/eco_antenna.r
 source flow/port_buffers.tcl
 report_port_buffers ECO
 write_db $run_dir/7_eco.odb
+
+# Clock drivers still over the limit on the repaired wires
+if {[file exists $run_dir/eco_after.spef]} {
+  set ::env(CHECK_DB) $run_dir/7_eco.odb
+  set ::env(CHECK_SPEF) $run_dir/eco_after.spef
+  set ::env(CHECK_OUT) $run_dir/eco_clock_slew_after.txt
+  exec openroad -no_init -exit flow/clock_slew.tcl > $run_dir/7_eco_clock_slew_after.log 2>@1
+  set channel [open $run_dir/eco_clock_slew_after.txt]
+  puts "ECO clock drivers over [format %.3f [expr {$::env(CLOCK_SLEW_LIMIT) - 0.010}]] ns at typical after the repair: [llength [split [string trim [read $channel]] \n]]"
+  close $channel
+}
