@@ -299,6 +299,11 @@ if {$needed} {
   # Only new and resized cells move; every other cell is locked
   # (flow/reroute.tcl).
   legalize_locked $moved ECO
+  if {[catch {check_placement -verbose} message]} {
+    puts "ECO failed: the legalized placement does not pass its check ($message), the routed database is passed on without the repair"
+    file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+    exit
+  }
 
   # A net is routed again when its pins, or the master or place of a cell on
   # it, changed. Pin swaps and removed buffers change a net without adding a

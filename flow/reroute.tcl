@@ -132,6 +132,12 @@ proc legalize_locked {cells {tag ECO}} {
   set free {}
   foreach inst $cells {
     dict set free [$inst getName] 1
+    # A resized FIRM cell would keep its place over its neighbours: on R23's
+    # ECO six upsized cells overlapped the cell beside them, and the router
+    # ended on the shorts at their pins.
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   set places {}
   set locked {}
