@@ -281,9 +281,47 @@ if {$needed} {
     }
     puts "ECO macro lead $pair: [expr {$change < 0 ? "removed" : "added"}] up to [expr {abs($change)}] delay cells"
   }
+  # The nets of new buffers have no extracted wires, and the sizer would
+  # take them as bare pins. On R23's repaired layout a new sg13g2_buf_1 of
+  # repair_design drove 0.217 pF at 1.37 ns on the worst path, and setup
+  # read -1.038 ns where the sizer had ended at -0.019 ns. Each new net
+  # gets a wire load from its pins' half perimeter, 1.4 times longer when
+  # routed, at 0.19 fF/um (the Metal2 to Metal5 fit of R22's extraction)
+  # and sign-off's slow factor of 1.12.
+  proc load_new_nets {} {
+    set loaded 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [dict exists $::before [$net getName]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] < 2} {
+        continue
+      }
+      set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      set sta_net [get_nets -quiet [$net getName]]
+      if {[llength $sta_net] != 1} {
+        error "new net [$net getName] not found by the timer"
+      }
+      set_load -wire_load [expr {$span * 1.4 * 0.19e-3 * 1.12}] $sta_net
+      incr loaded
+    }
+    puts "ECO wire loads on $loaded new nets"
+  }
   repair_design -slew_margin 10 -cap_margin 10
+  load_new_nets
   repair_timing -setup -setup_margin 0.02 -max_passes 2000
   remove_buffer_chains
+  load_new_nets
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 
   # New and resized cells. A cell that legalization moves changes its nets'
