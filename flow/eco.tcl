@@ -490,6 +490,23 @@ if {$needed} {
     puts "ECO markers after marker round $marker_rounds: $markers"
   }
   puts "ECO marker rounds $marker_rounds"
+  # Up to two rounds that move the cells under the last few markers
+  # (flow/reroute.tcl), while each leaves fewer than the one before.
+  set cell_rounds 0
+  while {$cell_rounds < 2 && $markers > 0 && $markers <= 20} {
+    incr cell_rounds
+    set previous $markers
+    if {[catch {cell_round $run_dir/7_eco_drc.rpt ECO} message]} {
+      puts "ECO failed: detailed route stopped in cell round $cell_rounds ($message), the routed database is passed on without the repair"
+      file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+      exit
+    }
+    set markers [eco_markers $run_dir/7_eco_drc.rpt]
+    puts "ECO markers after cell round $cell_rounds: $markers"
+    if {$markers >= $previous} {
+      break
+    }
+  }
   # One diode round for the antenna violations that the ECO's routing left,
   # with its router bounded as a marker round's.
   if {$markers == 0 && [check_antennas -report_file $run_dir/eco_antenna.rpt] > 0} {
@@ -504,14 +521,18 @@ if {$needed} {
   # A layout with router markers left is not passed on: the repaired
   # database is kept beside it for its figures, the route stage's clean
   # database goes on, and the timing misses stay listed.
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $run_dir/eco_after.spef
+  # Extracted in a session of its own, as before the repair: extraction in
+  # this session rewrites the wires into a form that the router, and R24's
+  # kept layout with markers, could not read again (DRT-1010).
+  write_db $run_dir/7_eco_repaired.odb
+  set ::env(EXTRACT_DB) $run_dir/7_eco_repaired.odb
+  set ::env(EXTRACT_SPEF) $run_dir/eco_after.spef
+  exec openroad -no_init -exit flow/extract.tcl > $run_dir/7_eco_extract_after.log 2>@1
   read_extracted $run_dir/eco_after.spef
   eco_figures "after repair"
   if {$markers > 0} {
-    write_db $run_dir/7_eco_markers.odb
-    puts "ECO failed: $markers router markers left after the bounded router and $marker_rounds marker rounds, the routed database is passed on without the repair (the repaired one is 7_eco_markers.odb)"
+    file rename -force $run_dir/7_eco_repaired.odb $run_dir/7_eco_markers.odb
+    puts "ECO failed: $markers router markers left after the bounded router, $marker_rounds marker rounds and $cell_rounds cell rounds, the routed database is passed on without the repair (the repaired one is 7_eco_markers.odb)"
     file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
     exit
   }

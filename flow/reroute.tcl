@@ -221,3 +221,67 @@ proc marker_round {drc_report tag} {
   detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30
   return [llength $nets]
 }
+
+# CELLS AT THE LAST MARKERS MOVED
+# Markers that a marker round leaves in place sit between the pins of
+# packed cells: R24's ECO ended with two Metal2 markers between
+# sg13g2_a22oi_1 pins in the union queue's rows, where R22's detailed route
+# had left its last markers too, and a marker round on their nets came back
+# to the same two. Each cell under a marker, grown by 1 um, is legalized
+# again with one free site on both sides, every other cell locked, and
+# every net of those cells is routed again. Returns the number of cells.
+proc cell_round {drc_report tag} {
+  set block [ord::get_db_block]
+  set grow [ord::microns_to_dbu 1.0]
+  set boxes {}
+  set channel [open $drc_report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $grow}] [expr {[ord::microns_to_dbu $y0] - $grow}] \
+        [expr {[ord::microns_to_dbu $x1] + $grow}] [expr {[ord::microns_to_dbu $y1] + $grow}]]
+    } elseif {[string match "*bbox*" $line]} {
+      close $channel
+      error "unread marker line: $line"
+    }
+  }
+  close $channel
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIXED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    return 0
+  }
+  # Database names keep the escaped brackets that the timer's patterns need.
+  set names [lmap inst $cells {$inst getName}]
+  set_placement_padding -instances $names -left 1 -right 1
+  set moved [legalize_locked $cells $tag]
+  set_placement_padding -instances $names -left 0 -right 0
+  set nets [dict create]
+  foreach net [marker_nets $drc_report] {
+    dict set nets $net 1
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net 1
+      }
+    }
+  }
+  reroute_nets [dict keys $nets]
+  puts "$tag cell round: [llength $cells] cells at the markers moved ([lmap inst $cells {$inst getName}]), [dict size $nets] nets routed again"
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30
+  return [llength $cells]
+}
