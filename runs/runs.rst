@@ -276,3 +276,43 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 14 markers after the ECO router's 12 passes (R22's ECO: 244)
      - R22's
      - r22-release
+   * - R23
+     - f90e563, clean clone (``make signoff``), not touched until its end
+     - sign-off of the route-stage layout (ECO stopped with 7 markers and passed the route stage's layout on)
+     - -1.348 before the first global-route repair, -0.404 after the third route; -2.934 func on the extracted layout (sign-off); -1.038 on the ECO's repaired layout with markers
+     - -221.3 endpoint TNS, func (sign-off)
+     - -0.093 ns at fast, 4 endpoints (sign-off)
+     - 5, 4, 4, 0, 4
+     - 0 after the detailed route's pass 13 (48 min); route stage 0; ECO 4 after its 12 passes, 7 after a marker round; kit deck clean; LVS clean; antennas pass
+     - 677,770 (sign-off)
+     - r23-release
+   * - R23 estimate trial
+     - R23's tree database, Metal4 and Metal5 capacitance of 8239943, in a scratch folder (4 threads)
+     - antenna stage
+     - -3.578 before the first repair, -1.014 before the second, -0.372 after the third route
+     - -3.96 after the third route
+     - not measured
+     - 5, 10, 9, 15, 41
+     - not run
+     - densities within 0.8 points of R23's
+     - r24-release
+   * - R24
+     - clean clone of 8239943 (``make signoff``), fast-forwarded to d2f7e2e before its route stage and to 52df7ec before its ECO
+     - sign-off of the route-stage layout (ECO stopped with 2 markers and passed the route stage's layout on)
+     - -3.574 before the first global-route repair, -0.569 after the third route; -1.913 func on the extracted layout (sign-off); -0.324 on the ECO's repaired layout with markers
+     - -107.2 endpoint TNS, func (sign-off)
+     - +0.059 ns, every corner (sign-off)
+     - 5, 0, 15, 4, 34
+     - 1 after the detailed route's 21 passes (1 h 18 min), 0 after the route stage's marker round; ECO 2 after its 12 passes and a marker round; kit deck clean; LVS clean; antennas pass
+     - 685,360 (sign-off)
+     - r24-release
+   * - R24b
+     - R24's clone copied after its make run, fast-forwarded to ff936ab (``make signoff`` again: the route stage, whose stamp changed, and every stage after it)
+     - ECO, first cell round (stopped in its pass 24 at the landing)
+     - R24's to the route stage; the ECO's sizing as R24's
+     - not measured
+     - not measured
+     - R24's
+     - route stage as R24's (1 marker, 0 after its marker round; 40 diodes); ECO 2 after its 12 passes and after its marker round, then 343, 197, 167, 142, 142, 137, 137, 137, 137, 137, 89, 38, 38, 6, 6, 6 and 4 after passes 0 to 16 of its first cell round and 4 up to pass 23, where it was stopped
+     - R24's
+     - r24-release

@@ -2,16 +2,16 @@ name,figure,value
 hosta_sst,bench_band_px_per_cycle,8
 hosta_sst,bench_cycles,9940
 hosta_sst,bench_union_interval,4
-hosta_sst,cell_area_um2,674398
+hosta_sst,cell_area_um2,685357
 hosta_sst,core_area_um2,2.22871e+06
 hosta_sst,die_area_um2,2.52446e+06
-hosta_sst,excepted_endpoints,1666
+hosta_sst,excepted_endpoints,1664
 hosta_sst,exceptions,16
-hosta_sst,hold_slack_ns,0.034006
+hosta_sst,hold_slack_ns,0.059143
 hosta_sst,max_delays_ns,8.333
 hosta_sst,period_ns,8.333
-hosta_sst,power_mw,29.9916
-hosta_sst,setup_slack_ns,-2.91559
+hosta_sst,power_mw,29.7936
+hosta_sst,setup_slack_ns,-1.91304
 hosta_sst,synth_cells,33016
-hosta_sst,timed_endpoints,22873
-hosta_sst,wire_length_um,3.6137e+06
+hosta_sst,timed_endpoints,22872
+hosta_sst,wire_length_um,3.61583e+06

@@ -2,9 +2,9 @@
 
 Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector images the wafer in swaths that overlap by two rows and labels defect blobs inside each swath. This block joins the blobs that cross each seam with a union-find over two SRAM label tables, merges their bounding box, pixel count, peak and region set at one root, and sends one record for every finished blob. It is built on IHP SG13G2 at 120 MHz with eight SRAM macros, and kept on sky130 as a synthesized reference from the same RTL.
 
-![Routed layout of run R22 after its route stage, before the ECO](runs/r22-routed.png)
+![Routed layout of run R24 after its route stage](runs/r24-routed.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The RTL passes its testbench, coverage and mutant bars. R22, `make signoff` in a clean clone of commit d52fd3e carried to 8c94ae7 before the stages that read the changed files, went from synthesis to a routed layout with 0 router markers: 15 minutes to global route, a detailed route bounded at 21 passes (1 h 9 min, 5 markers; an unbounded first call had been stopped after 58 minutes) and a route stage of 31 minutes that cleared the markers in one marker round. Signoff on that route-stage layout, before the ECO, passes routing, LVS, the kit's DRC deck, hold at every corner, port skew, IR drop, power, gate simulation, equivalence and the shift crossing bound, and `scripts/check_clocks.tcl` measures a `clk_core` insertion of 2.634 ns against 2.7 ns; it fails on setup (-2.916 ns, 447 endpoints), one antenna net (ratio 201.01 against 200), clock slew (304.04 ps at 15 pins), slew and capacitance at 137 and 66 pins, the macro leads before the ECO's retune, and density (`runs/r22-release.rst`). R22's ECO sized the setup miss to -0.001 ns on the extracted wires, but its bounded router left 244 markers, 173 of them on one net whose rerouting guide crossed a macro; with that guide fixed (`flow/reroute.tcl`), a replay of the ECO on the same layout left 14 markers after the 12 passes, and was stopped in its first marker round at the landing, so the ECO has not yet ended on a routed layout. The tree and global-route changes since R22 (`flow/cts.tcl`, `flow/global_route.tcl`) are judged at global route only. Every miss stands in `signoff/pending` with its figure.
+**Status: release 1.0 is not signed off.** Its figures come from R24, `make signoff` in a clean clone of commit 8239943 that was fast-forwarded to 52df7ec before the route stage and the ECO, the only stages that read the files changed between the two, so that every stage read the files of 52df7ec (`runs/r24-release.rst`). R24 ran from synthesis to sign-off in one make run: a detailed route of 21 passes to 1 marker, a route stage that cleared it and left 0 antenna violations, an ECO that took setup from -1.913 ns to -0.324 ns but stopped with 2 router markers and so passed the route stage's layout on, and the views, the sign-off command and the project's own scripts on that layout. Signoff fails on setup (-1.913 ns in `func`, -0.698 ns on the crossing bound in `shift`), clock slew (157.11 ps at 6 pins), port skew (0.698 ns) and, as listed misses, slew and capacitance; routing, antennas, the kit's DRC deck, LVS, hold at every corner, IR drop, power, gate simulation and equivalence pass. R23, `make signoff` of commit f90e563 untouched from start to end, gave the same verdict with worse figures (`runs/r23-release.rst`). Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -30,81 +30,62 @@ The outline at the freeze:
 
 ## Targets against results
 
-Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. R08 ran the netlist of commit 58d7255, R12 to R22 that of commit de89a5e. "R22 sign-off" is signoff on the views of R22's route-stage database in a scratch clone of 8c94ae7, before the ECO. "R13 routed" is signoff's items run on R13's layout after detailed routing, before its antenna rounds and ECO; "R18 sign-off" and "R19 sign-off" are signoff on the views of that run's route-stage database in a scratch clone, before the ECO.
+Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. "R24" is the sign-off of R24's make run on its route-stage layout (the ECO did not land). R08 ran the netlist of commit 58d7255, R12 to R24 that of commit de89a5e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -2.916 ns, 447 endpoints, comparator's second stage into the union queue filter, before the ECO (R19: -3.943 ns); -0.001 ns after R22's ECO sizing on the wires before its repair, whose router did not end | R22 sign-off, R22 ECO |
-| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | passes, the register-port crossing bound of 8.333 ns included | R22 sign-off |
-| Hold, every corner, func and shift | >= 0 | passes at every corner, +0.034 ns at the fast corner, before the ECO (R19: -0.103 ns) | R22 sign-off |
-| `clk_core` insertion delay | <= 2.7 ns at every sink | 2.634 ns latest (`u_input.last_word[4]_reg`), slow corner, `sg13g2_buf_2` at the pin, passes (R19: 3.082 ns); the tree of ce160ae gives 1.912 ns where R22's tree gave 2.336 ns on placement estimates, not yet routed | R22 sign-off, `scripts/check_clocks.tcl`; R22 tree trials |
-| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.891 and 0.910 ns at seam bank 1, 0.268 and 0.296 ns at the record macros, the rest within the window, before the ECO's retune | R22 sign-off, `scripts/check_clocks.tcl` |
-| Clock slew at typical | <= 150 ps | 304.04 ps at 15 of 4,739 clock pins (R19: 347.5 ps at 104); port skew passes (R19: 0.856 ns) | R22 sign-off |
+| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -1.913 ns, 364 endpoints, comparator's second stage into the union queue filter (R23: -2.934 ns); -0.324 ns on the ECO's repaired layout, which kept 2 router markers | R24 |
+| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | -0.698 ns on the register-port crossing bound of 8.333 ns, 1 endpoint (R23: -0.495 ns, R22 passes) | R24 |
+| Hold, every corner, func and shift | >= 0 | passes, +0.059 ns (R23: -0.093 ns) | R24 |
+| `clk_core` insertion delay | <= 2.7 ns at every sink | 2.809 ns latest (`u_resolve.buffer[3][22]_reg`), mean 1.905 ns, slow corner, `sg13g2_buf_2` at the pin (R23: 2.760 ns) | R24, `scripts/check_clocks.tcl` |
+| Macro clock lead | 0.3 to 0.6 ns before the capture registers | 0.638 to 1.080 ns at the equivalence tables, record macro 1 and seam bank 1, the rest within the window, before the ECO's retune | R24, `scripts/check_clocks.tcl` |
+| Clock slew at typical | <= 150 ps | 157.11 ps at 6 of 4,739 clock pins, one clock gate clone (R22: 304.04 ps at 15) | R24 |
+| Port skew, `clk_core` | <= 0.5 ns | 0.698 ns, 2 of 259 port registers (R22 passes) | R24 |
 | Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload` |
 | Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
 | Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
-| Size | about 31,000 cells, 8 macros | 33,414 logic cells, 8 macros | synthesis of de89a5e |
-| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts; 65.2% after the tree and repair with shared ties (R13: 67.3%) | R08, R16 |
-| Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement, east band inner end 64.9% (R13: 68.1%, 68.8%, 67.7%); at the final layout input fence 70.6%, seam fence 66.0%, centre column 77.5%, west band inner end 81.1%, east band inner end 71.5% (`scripts/check_floorplan.tcl`) | R16, R22 sign-off |
-| Global-route overflow | 0 | 2 at the first route, 10 at the second, 9 at the third (violations in the congestion report) | R22 |
-| Detailed route | no markers | signoff's router check passes; 5 markers after the detailed route's 21 passes, 0 after the route stage's first marker round | R22 sign-off, R22 |
-| Antennas | none | 1 net, ratio 201.01 against 200 (`u_seam_buffer.capture0[35]`), whose diode the locked legalization carried 84 um away in each round (R19: passes) | R22 sign-off |
-| Slew, capacitance and fanout | within Liberty and SDC limits | 137 slew and 66 capacitance pins over at the slow corner before the ECO; every port buffered | R22 sign-off |
-| Static IR drop | <= 2% per rail | passes (feed points of an assumed chip grid); R19: 0.115% VDD, 0.092% VSS | R22 sign-off, R19 sign-off |
-| DRC, LVS | clean | LVS clean; the kit's DRC deck clean (R19: 307 M5.b, fixed in the strap offsets since) | R22 sign-off |
-| Power, workload | recorded | 29.99 mW (R19: 29.81 mW) | R22 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 control | bench of 2f10ee2 |
-| Coverage | 90% lines and branches | 99.68% lines, 99.22% branches | bench of 2f10ee2 |
-| Gate simulation, IHP netlists | all runs pass | 24 of 24 (synthesized and final netlists) | R22 sign-off |
-| Equivalence, RTL against final netlist | proved | passes (6 of 6 items); R19: 164 of 164 outputs and 4,739 of 4,739 registers proved equal | R22 sign-off, R19 sign-off |
-| Scan shift, every chain of the final netlist | passes | 9 chains (581 and 582 flops, 86 on `clk_cfg`), pass; the broken copies are rejected | R22 sign-off, `tests/scan` |
-| Four-state run of the final netlist | no control output unknown after reset | pass | R22 sign-off, `tests/xprop` |
+| Size | about 31,000 cells, 8 macros | 33,016 cells (signoff's count), 8 macros | R24 |
+| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts; 685,360 um2 of cells on the final layout | R08, R16, R24 |
+| Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement (R16); after the tree and repair input fence 74.0%, resolve fence 66.9%, merge fence 65.0%, seam fence 66.0%, centre column 78.3%, west band inner end 81.8%, east band inner end 70.9% (`scripts/check_floorplan.tcl`) | R16, R24 |
+| Global-route overflow | 0 | 5 at the first route, 34 at the third | R24 |
+| Detailed route | no markers | signoff's router check passes; 1 marker after the detailed route's 21 passes, 0 after the route stage's marker round | R24 |
+| Antennas | none | pass, 0 violations after one diode round (R22: 1 net) | R24 |
+| Slew, capacitance and fanout | within Liberty and SDC limits | 29 slew and 9 capacitance pins over at the slow corner (R23: 143 and 56); every port buffered | R24 |
+| Static IR drop | <= 2% per rail | passes (feed points of an assumed chip grid); R19: 0.115% VDD, 0.092% VSS | R24, R19 sign-off |
+| DRC, LVS | clean | the kit's DRC deck clean, LVS clean | R24 |
+| Power, workload | recorded | 29.79 mW | R24 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 control | R24 |
+| Coverage | 90% lines and branches | 99.68% lines, 99.22% branches | R24 |
+| Gate simulation, IHP netlists | all runs pass | 24 of 24 (synthesized and final netlists) | R24 |
+| Equivalence, RTL against final netlist | proved | passes (6 of 6 items); R19: 164 of 164 outputs and 4,739 of 4,739 registers proved equal | R24, R19 sign-off |
+| Scan shift, every chain of the final netlist | passes | 9 chains (581 and 582 flops, 86 on `clk_cfg`), pass; the broken copies are rejected | R24, `tests/scan` |
+| Four-state run of the final netlist | no control output unknown after reset | pass | R24, `tests/xprop` |
 | sky130 reference netlist through the bench | passes | all twelve runs pass from three random starts and all ones | sky130 sign-off (R08) |
 
 ## Closed and open
 
-Changed since R21, each from a cause that R21's or R22's run named:
+Changed since R22, each from a cause that R22's, R23's or R24's run named:
 
-* The detailed route ends after pass 20 (`flow/droute.tcl`), and the route stage first routes again the nets that hold the last markers; every router call of the route stage is bounded at 30 passes (`flow/route.tcl`). R21's router had spent 2 h 10 min clearing its last 6 markers; R22's route stage cleared its 5 in one round of 14 passes.
-* The ECO's router is bounded at 12 passes, followed by up to four marker rounds and one bounded diode round; a layout left with markers is not passed on (`flow/eco.tcl`). Not yet ended on a routed layout.
-* A rerouted net's pin guide reaches to the nearest point of its nearest old guide, not over the whole guide (`flow/reroute.tcl`): R22's ECO routed one net across seam bank 0's low macro through such a guide. A replay of R22's ECO with it left 14 markers after the router's 12 passes where R22's left 244.
-* The tree is built without the obstruction-aware mode and its root buffers stand under the clock pins (`flow/cts.tcl`): latest sink 1.912 ns where R22's tree gave 2.336 ns, register skew 0.353 ns where it gave 0.617 ns, on placement estimates after the tree stage. Judged at global route only.
-* Global route routes the design again after each `repair_design` (`flow/global_route.tcl`), since the new tree's first repair stopped on RSZ-0074 on a net whose route no longer reached its new buffer.
-
-Changed since R18's route stage, each from a cause that R18's sign-off or R19's router named:
-
-* Signals are kept off Metal5 over each SRAM, under the macro grid's supply pairs (`flow/pdn.tcl`).
-* Diodes that a legalization carried away from the pins they protect are removed, before the detailed route (`flow/antennas.tcl`), in the route stage and in each diode round (`flow/diodes.tcl`). In R18 and R19 one such diode, 214 um from its net's other pins across seam bank 1's high macro, held every last router marker.
-* The route and ECO stages route again, in up to two rounds, the nets that hold the last 200 markers or fewer (`flow/reroute.tcl`).
-* The power grid's Metal5 straps lie on their centre line midway between the rails: set at their lower edge, each lay 0.18 um from the next rail's via stack (307 M5.b).
-* Placement repair puts a `sg13g2_buf_2` on every input and output that switches (`flow/port_buffers.tcl`): sign-off counted 325 unbuffered ports.
-* A clock gate clone's box shrinks with its register count, 61 um for six registers up to 80 um for four or fewer (`flow/clock_gates.tcl`).
-* The broken scan chain case takes a flop whose D a logic gate drives, so that its broken copy fails for the reason that the case names.
-
-Changed from R16 to R18:
-
-* The detailed route is a stage of its own (`flow/droute.tcl`, `make droute`), so that a change to the antenna rounds or the fill does not route the block again.
-* The route stage places its own antenna diodes (`flow/diodes.tcl`), legalized with every other cell fixed, and routes the diode nets again; R19's route stage took its antenna violations to 0 in two rounds.
-* In the ECO, a net behind a new buffer takes the guides of the net that feeds the buffer (`flow/eco.tcl`).
-
-Changed from R13 to R16:
-
-* Tie cells are shared after global placement, up to 8 loads within 60 um (`flow/ties.tcl`): 4,851 of 6,042 ties and 35,207 um2 go. At global placement the east band inner end now passes at 64.9%, and the centre column (65.3%) and west band inner end (66.5%) are just over 65% (R16).
-* Clock gate groups are split by span (80 um half perimeter) as well as by count, so that no clone drives registers spread over hundreds of microns (R13: up to 725 um, 819 ps of clock slew). 734 gates in R16. On R18's routed layout they left 327.89 ps at 85 clock pins (R18 sign-off).
-* The ECO reads the extraction with sign-off's corner factors (-2.563 ns on R13's layout, where sign-off read -2.491 ns), keeps registers at their size so that every unchanged cell stays locked in legalization (1,072 rerouted nets where R13's ECO had 1,683), and runs no incremental global route, whose guides stalled its router's first pass. On R13's layout its router then passed its first pass and went from 20,128 to 2,552 markers in four more passes before it was stopped (`runs/r14-calibrated.rst`).
-* The cause of the gap between global-route and extracted timing is measured: on R13 the slow extraction held 1.25 times the estimate's total capacitance (1.12 of it sign-off's corner factor). Scaling the estimates to match made repair congest the centre (R14, R15), so the flow keeps the platform's values and leaves the gap to the ECO.
+* The global-route estimates take Metal4 and Metal5 capacitance from a fit to R22's extraction, 0.193 and 0.189 fF/um where the platform gives 0.166 and 0.086 (`flow/kit_setup.tcl`). Long nets, which run half their length on Metal5, had held 1.5 times their estimate, and the routed layout read -2.9 ns where global route read -0.3 ns. R24's route-stage layout read -1.913 ns where R23's read -2.934 ns, with 29 slew pins over where it had 143.
+* Each antenna diode joins the fence of the gate that it protects (`flow/diodes.tcl`, `flow/antennas.tcl`). R22's last antenna net had its diode carried 84 um out of the seam fence in every round; R23 and R24 end with no antenna violation.
+* The ECO splits clock gate clones and upsizes tree buffers whose clock pins read over 140 ps at typical, judged in a session that loads the typical corner (`flow/clock_slew.tcl`).
+* The locked legalization frees the FIRM cells that it is given, and the ECO checks the placement before it routes (`flow/reroute.tcl`, `flow/eco.tcl`). In R23's ECO six upsized FIRM cells had stayed over their neighbours, and the router ended on the shorts at their pins.
+* New nets carry a wire load from their pins' span while the ECO's sizer runs. In R23 a new buffer drove 0.217 pF unseen, and setup read -1.038 ns after the repair where the sizer had ended at -0.019 ns.
+* After its marker rounds the ECO moves the cells under the last few markers (cell rounds), and extracts the repaired layout in a session of its own (commit ff936ab). Not yet in a make run to its end.
+* The pending floorplan row names each density item under its own key, so that the CI placement check lists its misses again.
 
 Open, with the figures above:
 
-* Setup on extracted wires (-2.916 ns on R22's route-stage layout, -0.279 ns on its global route): the ECO's sizing reaches -0.001 ns on the wires before its repair (R22), and no ECO router has run to its end. R22's left 244 markers after its 12 passes, 173 of them on one net through a guide over a macro; with the guide fixed, a replay left 14 and was stopped in its first marker round; R18's and R19's were stopped.
-* The macro clock leads before the ECO's retune, clock slew (304.04 ps at 15 pins) and slew and capacitance at 137 and 66 pins, all on R22's route-stage layout, which the ECO is to repair.
-* One antenna net on R22's layout (ratio 201.01 against 200), whose diode the locked legalization carried 84 um away in each of the route stage's rounds.
-* Density: up to 81.1% at the west band's inner end and 77.5% in the centre column after the tree and repair (R22), against 65%.
-* The R20 to R21 difference after the first global-route repair (runs/r21-release.rst) is not explained; R21 and R22 agreed to the marker.
+* The ECO has not yet landed. R24's took setup to -0.324 ns and slew and capacitance to 8 and 5 pins on its repaired layout, but kept 2 Metal2 markers between packed `sg13g2_a22oi_1` pins in the union queue's rows. R24b, the ECO and later stages of R24 redone at ff936ab, moved those seven cells in a cell round; its router counted 343 markers after its first pass and 4 after pass 23, more than the 2 it began with, and the run was stopped there (`runs/r24-release.rst`).
+* Setup in `func` (-1.913 ns on the route-stage layout): the comparator-to-union-queue paths of 25 to 27 levels across 330 to 550 um.
+* The crossing bound in `shift` (-0.698 ns): timed only by sign-off's shift constraints, which the ECO does not read.
+* Clock insertion (2.809 ns) and port skew (0.698 ns): the register tree's branch to the resolver zigzags across record macro 1, and 14 tree nets are routed 2.5 to 4 times their pins' half perimeter round the macros. The tree builder clusters sinks without regard to the macros between them.
+* Clock slew (157.11 ps at 6 pins), the macro leads and slew and capacitance at 29 and 9 pins, which the ECO repairs on its layout but which did not land.
+* Density: up to 81.8% at the west band's inner end and 78.3% in the centre column after the tree and repair, against 65%.
 
 ## Release 1.0
 
-Release 1.0 has not been made. No `make signoff` of one commit has run to its end on the current design. R22 began as `make signoff` in a clean clone of commit d52fd3e, was carried to c5b29ce and 8c94ae7 before the stages that read the changed files, routed clean, and was stopped in its ECO's first marker round. Signoff's items have run on the route-stage layouts of R18, R19 and R22 in scratch clones only. The design misses the items in `signoff/pending`, so release 1.0 would not be signed off even with a complete run.
+Release 1.0 is R24 at commit 52df7ec, and it is **not signed off**. R24 ran `make signoff` from a clean clone to the end (every level to GDS, the sign-off command on both configurations, the project's own scripts and the views) with the fast-forwards named above, and every figure in the targets table marked R24 was checked against that run. Signoff's verdict is SIGNOFF FAIL, so `signoff run --release` was not run. The misses, each with its best figure and cause, are those under "Open" above and in `signoff/pending`.
 
 ## Layout of the repository
 
