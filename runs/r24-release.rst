@@ -145,6 +145,6 @@ R24b is R24's clone copied after its make run and fast-forwarded to ff936ab, wit
 
 .. code-block:: text
 
-   343, 197, 167, 142, 142, 137, 137, 137, 137, 137, 89, 38, 38, 6, 6, 6, 4, 4, 4, 4, 4, 4, 4, 4
+   343, 197, 167, 142, 142, 137, 137, 137, 137, 137, 89, 38, 38, 6, 6, 6, then 4 up to pass 29
 
-after passes 0 to 23, at about a minute a pass. With 4 markers left where the round began with 2, the ECO would have passed the route stage's layout on once more, and R24b was stopped in pass 24 at the landing. Moving cells inside the packed union queue rows disturbs their neighbours' pins as much as it frees the two. What is left to try is a cell round that moves the cells to the nearest rows with free sites beside them, or a sizing repair that leaves those rows alone.
+at about a minute a pass. With 4 markers left where the round began with 2, no second cell round ran, and the ECO passed the route stage's layout on, as R24's had (repaired layout: setup -0.324 ns, hold +0.057 ns). R24b's sign-off of that layout was stopped at the landing. Moving cells inside the packed union queue rows disturbs their neighbours' pins as much as it frees the two. What is left to try is a cell round that moves the cells to the nearest rows with free sites beside them, or a sizing repair that leaves those rows alone.

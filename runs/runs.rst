@@ -308,11 +308,11 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - r24-release
    * - R24b
      - R24's clone copied after its make run, fast-forwarded to ff936ab (``make signoff`` again: the route stage, whose stamp changed, and every stage after it)
-     - ECO, first cell round (stopped in its pass 24 at the landing)
+     - sign-off of the route-stage layout (stopped at the landing; the layout is R24's)
      - R24's to the route stage; the ECO's sizing as R24's
      - not measured
      - not measured
      - R24's
-     - route stage as R24's (1 marker, 0 after its marker round; 40 diodes); ECO 2 after its 12 passes and after its marker round, then 343, 197, 167, 142, 142, 137, 137, 137, 137, 137, 89, 38, 38, 6, 6, 6 and 4 after passes 0 to 16 of its first cell round and 4 up to pass 23, where it was stopped
+     - route stage as R24's (1 marker, 0 after its marker round; 40 diodes); ECO 2 after its 12 passes and after its marker round, then 343, 197, 167, 142, 142, 137, 137, 137, 137, 137, 89, 38, 38, 6, 6, 6 and 4 after passes 0 to 16 of its first cell round and 4 up to its pass 29; the ECO passed the route stage's layout on
      - R24's
      - r24-release

@@ -76,7 +76,7 @@ Changed since R22, each from a cause that R22's, R23's or R24's run named:
 
 Open, with the figures above:
 
-* The ECO has not yet landed. R24's took setup to -0.324 ns and slew and capacitance to 8 and 5 pins on its repaired layout, but kept 2 Metal2 markers between packed `sg13g2_a22oi_1` pins in the union queue's rows. R24b, the ECO and later stages of R24 redone at ff936ab, moved those seven cells in a cell round; its router counted 343 markers after its first pass and 4 after pass 23, more than the 2 it began with, and the run was stopped there (`runs/r24-release.rst`).
+* The ECO has not yet landed. R24's took setup to -0.324 ns and slew and capacitance to 8 and 5 pins on its repaired layout, but kept 2 Metal2 markers between packed `sg13g2_a22oi_1` pins in the union queue's rows. R24b, the ECO and later stages of R24 redone at ff936ab, moved those seven cells in a cell round; its router counted 343 markers after its first pass and ended its 30 passes at 4, more than the 2 it began with, so the ECO again passed the route stage's layout on (`runs/r24-release.rst`).
 * Setup in `func` (-1.913 ns on the route-stage layout): the comparator-to-union-queue paths of 25 to 27 levels across 330 to 550 um.
 * The crossing bound in `shift` (-0.698 ns): timed only by sign-off's shift constraints, which the ECO does not read.
 * Clock insertion (2.809 ns) and port skew (0.698 ns): the register tree's branch to the resolver zigzags across record macro 1, and 14 tree nets are routed 2.5 to 4 times their pins' half perimeter round the macros. The tree builder clusters sinks without regard to the macros between them.
