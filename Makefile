@@ -174,10 +174,18 @@ $(RUN)/7_eco.odb: $(RUN)/7_eco.inputs
 	$(TREE_ENV) $(OPENROAD) flow/eco.tcl > $(RUN)/7_eco.log 2>&1 || { tail -20 $(RUN)/7_eco.log; exit 1; }
 	@grep -E '^ECO' $(RUN)/7_eco.log
 
-eco: $(RUN)/7_eco.odb
+# Round 2 repairs what round 1's new wires leave (flow/eco.tcl, ECO ROUNDS).
+ECO2_INPUTS = $(filter-out $(RUN)/7_route.odb,$(ECO_INPUTS)) $(RUN)/7_eco.odb
+$(RUN)/7_eco2.inputs: $(ECO2_INPUTS) FORCE
+	$(call stamp,$(ECO2_INPUTS))
+$(RUN)/7_eco2.odb: $(RUN)/7_eco2.inputs
+	$(TREE_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(RUN)/7_eco2.log 2>&1 || { tail -20 $(RUN)/7_eco2.log; exit 1; }
+	@grep -E '^ECO' $(RUN)/7_eco2.log
+
+eco: $(RUN)/7_eco2.odb
 
 # HAND-OFF VIEWS
-FINAL_INPUTS = flow/final.tcl flow/check_lef.py flow/stream_gds.py $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) $(RUN)/7_eco.odb
+FINAL_INPUTS = flow/final.tcl flow/check_lef.py flow/stream_gds.py $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) $(RUN)/7_eco2.odb
 $(RUN)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 $(RUN)/final/hosta_sst.gds: $(RUN)/final.inputs

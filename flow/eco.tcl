@@ -1,5 +1,44 @@
 source flow/setup.tcl
-read_db $run_dir/7_route.odb
+# ECO ROUNDS
+# The stage runs twice: round 1 on the route stage's database (7_eco), and
+# round 2 on round 1's repaired database (7_eco2), which repairs what round
+# 1's new wires leave, read from their extraction. On R24's ECO the sizer
+# ended at +0.024 ns on its estimates and the repaired layout extracted at
+# -0.324 ns, with 8 slew and 5 capacitance pins left at the slow corner.
+# Round 2 runs only on a layout that round 1 repaired and routed clean: on
+# any other it would redo round 1's work on the same database. Each round
+# writes its outcome to its .status file.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+  set in 7_route
+  set out 7_eco
+  set aux eco
+} elseif {$eco_round == 2} {
+  set in 7_eco
+  set out 7_eco2
+  set aux eco2
+} else {
+  error "ECO_ROUND $eco_round: rounds are 1 and 2"
+}
+# Diodes of round 2 take names of their own.
+set diode_suffix [expr {$eco_round == 1 ? "" : "_R$eco_round"}]
+proc eco_status {status} {
+  set channel [open $::run_dir/$::out.status w]
+  puts $channel $status
+  close $channel
+  puts "ECO round $::eco_round: $status"
+}
+if {$eco_round == 2} {
+  set channel [open $run_dir/7_eco.status]
+  set first [string trim [read $channel]]
+  close $channel
+  if {$first ne "repaired"} {
+    file copy -force $run_dir/7_eco.odb $run_dir/7_eco2.odb
+    eco_status "passed on: round 1 ended $first"
+    exit
+  }
+}
+read_db $run_dir/$in.odb
 source $kit_dir/rc.tcl
 source flow/fences.tcl
 source flow/buffer_chains.tcl
@@ -87,24 +126,120 @@ proc eco_figures {stage} {
   return [expr {$setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0}]
 }
 
-file delete -force $run_dir/eco_after.spef
-set ::env(EXTRACT_DB) $run_dir/7_route.odb
-set ::env(EXTRACT_SPEF) $run_dir/eco_before.spef
-exec openroad -no_init -exit flow/extract.tcl > $run_dir/7_eco_extract.log 2>@1
-read_extracted $run_dir/eco_before.spef
+file delete -force $run_dir/${aux}_after.spef
+set ::env(EXTRACT_DB) $run_dir/$in.odb
+set ::env(EXTRACT_SPEF) $run_dir/${aux}_before.spef
+exec openroad -no_init -exit flow/extract.tcl > $run_dir/${out}_extract.log 2>@1
+read_extracted $run_dir/${aux}_before.spef
 set needed [eco_figures "routed"]
 
 # An ECO fixes the last violations of a routed layout. On one whose detailed
 # route did not converge the router would redo the whole block, so the
 # database is passed on unchanged and the misses stay listed.
-set channel [open $run_dir/7_route_drc.rpt]
+set channel [open $run_dir/${in}_drc.rpt]
 set route_markers [regexp -all {violation type} [read $channel]]
 close $channel
 if {$route_markers > 3000} {
   puts "ECO skipped: $route_markers router markers, detailed routing did not converge"
-  write_db $run_dir/7_eco.odb
+  write_db $run_dir/$out.odb
+  eco_status "skipped: $route_markers router markers on its input"
   exit
 }
+
+# Every net's pins, and every cell's master and place, before the repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# CLOCK TREE NETS ROUTED ROUND THE MACROS
+# The tree builder pairs branch points without regard to the macros, and a
+# tree net whose pins lie on both sides of a macro row is routed round the
+# row's end, since the macros take Metal1 to Metal4 and Metal5 over them is
+# closed to signals (flow/pdn.tcl). On R24's route-stage layout 14 register
+# tree nets of 220 to 380 um half perimeter were routed 590 to 1,420 um,
+# and the latest register sat behind four of them: 2.809 ns of insertion
+# against the specification's 2.7 ns. Each such net with a driver below
+# sg13g2_buf_16 gets that size: with the ten sg13g2_buf_8 of R24's list
+# upsized on the same extracted wires, the latest register came 0.243 ns
+# earlier (2.809 to 2.566 ns) and u_resolve.m_axis_blob_tdata[48]_reg,
+# the port register that set the port skew, 0.226 ns. The cells are
+# resized before the macro leads are measured and before the repair below,
+# which then sees the new arrivals.
+proc routed_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  set length 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+      continue
+    }
+    if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {$previous ne ""} {
+      lassign $previous previous_x previous_y
+      set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
+    }
+    set previous [list $x $y]
+  }
+  return [ord::dbu_to_microns $length]
+}
+set detour_fixes {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size] || $size >= 16} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set length [routed_length $net]
+  if {$length > 400 && $length > 2.0 * $span} {
+    lappend detour_fixes $inst
+    puts [format "ECO clock detour: %s (%s) routed %.0f um over a half perimeter of %.0f um, to sg13g2_buf_16" [$inst getName] [[$inst getMaster] getName] $length $span]
+  }
+}
+# Resized here, ahead of the macro leads below, which are measured to the
+# registers that these nets clock.
+foreach inst $detour_fixes {
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+}
+if {[llength $detour_fixes] > 0} {
+  set needed 1
+}
+
 
 # MACRO CLOCK LEADS
 # Each macro pair must lead its capture registers by 0.3 to 0.6 ns on the
@@ -141,7 +276,7 @@ if {[llength $lead_changes] > 0} {
 # Violations left by the route stage get a diode each in the repair below
 # (flow/diodes.tcl), and those that the ECO's own routing leaves get one
 # more round after it.
-set antennas [check_antennas -report_file $run_dir/eco_antenna_before.rpt]
+set antennas [check_antennas -report_file $run_dir/${aux}_antenna_before.rpt]
 puts "ECO antenna violations before the repair $antennas"
 if {$antennas > 0} {
   set needed 1
@@ -153,13 +288,13 @@ if {$antennas > 0} {
 # the longer side of its registers' box, since sg13g2_slgcp_1 has no larger
 # size. On R23's route-stage layout one clone of six registers in a 54 um
 # box read 158 ps. A tree buffer is upsized.
-set ::env(CHECK_DB) $run_dir/7_route.odb
-set ::env(CHECK_SPEF) $run_dir/eco_before.spef
-set ::env(CHECK_OUT) $run_dir/eco_clock_slew.txt
+set ::env(CHECK_DB) $run_dir/$in.odb
+set ::env(CHECK_SPEF) $run_dir/${aux}_before.spef
+set ::env(CHECK_OUT) $run_dir/${aux}_clock_slew.txt
 set ::env(CLOCK_SLEW_LIMIT) 0.150
-exec openroad -no_init -exit flow/clock_slew.tcl > $run_dir/7_eco_clock_slew.log 2>@1
+exec openroad -no_init -exit flow/clock_slew.tcl > $run_dir/${out}_clock_slew.log 2>@1
 set clock_fixes {}
-set channel [open $run_dir/eco_clock_slew.txt]
+set channel [open $run_dir/${aux}_clock_slew.txt]
 foreach line [split [string trim [read $channel]] \n] {
   if {$line eq ""} {
     continue
@@ -231,26 +366,6 @@ proc split_clock_gate {gate} {
 # Every net whose pins change, or whose cells move, loses its wires and is
 # routed again, and the router then checks the whole block.
 if {$needed} {
-  # Every net's pins, and every cell's master and place, before the repair
-  proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-    }
-    return [lsort $pins]
-  }
-  set before {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set before [$net getName] [net_pins $net]
-    }
-  }
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
   remove_fillers
   foreach inst $clock_fixes {
     set master [[$inst getMaster] getName]
@@ -267,7 +382,7 @@ if {$needed} {
     }
   }
   if {$antennas > 0} {
-    puts "ECO [insert_diodes $run_dir/eco_antenna_before.rpt ANTENNA_ECO] diodes for the route stage's antenna violations"
+    puts "ECO [insert_diodes $run_dir/${aux}_antenna_before.rpt ANTENNA_ECO$diode_suffix] diodes for the route stage's antenna violations"
   }
   foreach {pair buffer change} $lead_changes {
     for {set step 0} {$step < abs($change)} {incr step} {
@@ -339,7 +454,8 @@ if {$needed} {
   legalize_locked $moved ECO
   if {[catch {check_placement -verbose} message]} {
     puts "ECO failed: the legalized placement does not pass its check ($message), the routed database is passed on without the repair"
-    file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+    file copy -force $run_dir/$in.odb $run_dir/$out.odb
+    eco_status "failed"
     exit
   }
 
@@ -459,9 +575,10 @@ if {$needed} {
   # them (R19's route stage: 217 markers to 0 in four passes).
   # A router stop leaves wires removed, so the routed database is passed
   # on unchanged and the stop is reported.
-  if {[catch {detailed_route -output_drc $run_dir/7_eco_drc.rpt -verbose 1 -droute_end_iter 12} message]} {
+  if {[catch {detailed_route -output_drc $run_dir/${out}_drc.rpt -verbose 1 -droute_end_iter 12} message]} {
     puts "ECO failed: detailed route stopped ($message), the routed database is passed on without the repair"
-    file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+    file copy -force $run_dir/$in.odb $run_dir/$out.odb
+    eco_status "failed"
     exit
   }
   # Up to four rounds for the nets that hold the last markers, as in the
@@ -473,7 +590,7 @@ if {$needed} {
     close $channel
     return $count
   }
-  set markers [eco_markers $run_dir/7_eco_drc.rpt]
+  set markers [eco_markers $run_dir/${out}_drc.rpt]
   puts "ECO markers after the bounded router: $markers"
   set marker_rounds 0
   set previous -1
@@ -481,12 +598,13 @@ if {$needed} {
          && ($previous < 0 || $markers < $previous)} {
     incr marker_rounds
     set previous $markers
-    if {[catch {marker_round $run_dir/7_eco_drc.rpt ECO} message]} {
+    if {[catch {marker_round $run_dir/${out}_drc.rpt ECO} message]} {
       puts "ECO failed: detailed route stopped in marker round $marker_rounds ($message), the routed database is passed on without the repair"
-      file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+      file copy -force $run_dir/$in.odb $run_dir/$out.odb
+      eco_status "failed"
       exit
     }
-    set markers [eco_markers $run_dir/7_eco_drc.rpt]
+    set markers [eco_markers $run_dir/${out}_drc.rpt]
     puts "ECO markers after marker round $marker_rounds: $markers"
   }
   puts "ECO marker rounds $marker_rounds"
@@ -496,12 +614,13 @@ if {$needed} {
   while {$cell_rounds < 2 && $markers > 0 && $markers <= 20} {
     incr cell_rounds
     set previous $markers
-    if {[catch {cell_round $run_dir/7_eco_drc.rpt ECO} message]} {
+    if {[catch {cell_round $run_dir/${out}_drc.rpt ECO} message]} {
       puts "ECO failed: detailed route stopped in cell round $cell_rounds ($message), the routed database is passed on without the repair"
-      file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+      file copy -force $run_dir/$in.odb $run_dir/$out.odb
+      eco_status "failed"
       exit
     }
-    set markers [eco_markers $run_dir/7_eco_drc.rpt]
+    set markers [eco_markers $run_dir/${out}_drc.rpt]
     puts "ECO markers after cell round $cell_rounds: $markers"
     if {$markers >= $previous} {
       break
@@ -509,13 +628,14 @@ if {$needed} {
   }
   # One diode round for the antenna violations that the ECO's routing left,
   # with its router bounded as a marker round's.
-  if {$markers == 0 && [check_antennas -report_file $run_dir/eco_antenna.rpt] > 0} {
-    if {[catch {diode_round $run_dir/eco_antenna.rpt ANTENNA_ECO2 ECO $run_dir/7_eco_drc.rpt 30} message]} {
+  if {$markers == 0 && [check_antennas -report_file $run_dir/${aux}_antenna.rpt] > 0} {
+    if {[catch {diode_round $run_dir/${aux}_antenna.rpt ANTENNA_ECO2$diode_suffix ECO $run_dir/${out}_drc.rpt 30} message]} {
       puts "ECO failed: detailed route stopped in the antenna round ($message), the routed database is passed on without the repair"
-      file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+      file copy -force $run_dir/$in.odb $run_dir/$out.odb
+      eco_status "failed"
       exit
     }
-    set markers [eco_markers $run_dir/7_eco_drc.rpt]
+    set markers [eco_markers $run_dir/${out}_drc.rpt]
     puts "ECO markers after the antenna round: $markers"
   }
   # A layout with router markers left is not passed on: the repaired
@@ -524,16 +644,17 @@ if {$needed} {
   # Extracted in a session of its own, as before the repair: extraction in
   # this session rewrites the wires into a form that the router, and R24's
   # kept layout with markers, could not read again (DRT-1010).
-  write_db $run_dir/7_eco_repaired.odb
-  set ::env(EXTRACT_DB) $run_dir/7_eco_repaired.odb
-  set ::env(EXTRACT_SPEF) $run_dir/eco_after.spef
-  exec openroad -no_init -exit flow/extract.tcl > $run_dir/7_eco_extract_after.log 2>@1
-  read_extracted $run_dir/eco_after.spef
+  write_db $run_dir/${out}_repaired.odb
+  set ::env(EXTRACT_DB) $run_dir/${out}_repaired.odb
+  set ::env(EXTRACT_SPEF) $run_dir/${aux}_after.spef
+  exec openroad -no_init -exit flow/extract.tcl > $run_dir/${out}_extract_after.log 2>@1
+  read_extracted $run_dir/${aux}_after.spef
   eco_figures "after repair"
   if {$markers > 0} {
-    file rename -force $run_dir/7_eco_repaired.odb $run_dir/7_eco_markers.odb
-    puts "ECO failed: $markers router markers left after the bounded router, $marker_rounds marker rounds and $cell_rounds cell rounds, the routed database is passed on without the repair (the repaired one is 7_eco_markers.odb)"
-    file copy -force $run_dir/7_route.odb $run_dir/7_eco.odb
+    file rename -force $run_dir/${out}_repaired.odb $run_dir/${out}_markers.odb
+    puts "ECO failed: $markers router markers left after the bounded router, $marker_rounds marker rounds and $cell_rounds cell rounds, the routed database is passed on without the repair (the repaired one is ${out}_markers.odb)"
+    file copy -force $run_dir/$in.odb $run_dir/$out.odb
+    eco_status "failed"
     exit
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -541,18 +662,19 @@ if {$needed} {
   check_placement -verbose
 }
 
-puts "ECO antenna violations [check_antennas -report_file $run_dir/eco_antenna.rpt]"
+puts "ECO antenna violations [check_antennas -report_file $run_dir/${aux}_antenna.rpt]"
 source flow/port_buffers.tcl
 report_port_buffers ECO
-write_db $run_dir/7_eco.odb
+write_db $run_dir/$out.odb
+eco_status [expr {$needed ? "repaired" : "unchanged: nothing to repair"}]
 
 # Clock drivers still over the limit on the repaired wires
-if {[file exists $run_dir/eco_after.spef]} {
-  set ::env(CHECK_DB) $run_dir/7_eco.odb
-  set ::env(CHECK_SPEF) $run_dir/eco_after.spef
-  set ::env(CHECK_OUT) $run_dir/eco_clock_slew_after.txt
-  exec openroad -no_init -exit flow/clock_slew.tcl > $run_dir/7_eco_clock_slew_after.log 2>@1
-  set channel [open $run_dir/eco_clock_slew_after.txt]
+if {[file exists $run_dir/${aux}_after.spef]} {
+  set ::env(CHECK_DB) $run_dir/$out.odb
+  set ::env(CHECK_SPEF) $run_dir/${aux}_after.spef
+  set ::env(CHECK_OUT) $run_dir/${aux}_clock_slew_after.txt
+  exec openroad -no_init -exit flow/clock_slew.tcl > $run_dir/${out}_clock_slew_after.log 2>@1
+  set channel [open $run_dir/${aux}_clock_slew_after.txt]
   puts "ECO clock drivers over [format %.3f [expr {$::env(CLOCK_SLEW_LIMIT) - 0.010}]] ns at typical after the repair: [llength [split [string trim [read $channel]] \n]]"
   close $channel
 }

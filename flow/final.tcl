@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $run_dir/7_eco.odb
+read_db $run_dir/7_eco2.odb
 set final_dir $run_dir/final
 file mkdir $final_dir
 
