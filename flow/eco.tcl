@@ -432,6 +432,62 @@ if {$needed} {
     }
     puts "ECO wire loads on $loaded new nets"
   }
+  # PIN-ACCESS HOT SPOT LEFT ALONE
+  # The detailed route's last markers mark where pin access is tightest.
+  # R24's detailed route ended with one Metal2 marker at (1010.3, 221.2) um
+  # among packed sg13g2_a22oi_1 cells of the union queue, where R22's had
+  # left its last markers too; R24's ECO ended with two markers 1 and 26 um
+  # from it, R24b's with four, and a trial of this ECO on R24's layout with
+  # one 6 um from it, each between two nets that the ECO had routed again
+  # for a change elsewhere on them, and neither marker rounds nor moved
+  # cells cleared them. So every net with a pin on a cell within 30 um of
+  # those markers, and every cell on such a net, is left alone by the
+  # repair below (do-not-touch), and none of them is routed again.
+  set hot_boxes {}
+  set grow [ord::microns_to_dbu 30.0]
+  set channel [open $run_dir/7_1_droute_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend hot_boxes [list [expr {[ord::microns_to_dbu $x0] - $grow}] [expr {[ord::microns_to_dbu $y0] - $grow}] \
+        [expr {[ord::microns_to_dbu $x1] + $grow}] [expr {[ord::microns_to_dbu $y1] + $grow}]]
+    } elseif {[string match "*bbox*" $line]} {
+      close $channel
+      error "unread marker line: $line"
+    }
+  }
+  close $channel
+  set hot_nets {}
+  set hot_cells {}
+  if {[llength $hot_boxes] > 0} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach hot $hot_boxes {
+        lassign $hot x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+              dict set hot_nets $net 1
+            }
+          }
+          break
+        }
+      }
+    }
+    foreach net [dict keys $hot_nets] {
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        dict set hot_cells [$iterm getInst] 1
+      }
+    }
+    foreach inst [dict keys $hot_cells] {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "ECO hot spot: [llength $hot_boxes] markers of the detailed route, [dict size $hot_nets] nets and [dict size $hot_cells] cells within 30 um of them left alone"
   repair_design -slew_margin 10 -cap_margin 10
   load_new_nets
   repair_timing -setup -setup_margin 0.02 -max_passes 2000
@@ -447,6 +503,12 @@ if {$needed} {
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
       lappend moved $inst
     }
+  }
+  foreach net [dict keys $hot_nets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [dict keys $hot_cells] {
+    $inst setDoNotTouch 0
   }
   adopt_new_cells seam
   # Only new and resized cells move; every other cell is locked
@@ -473,6 +535,7 @@ if {$needed} {
     }
   }
   puts "ECO [llength $moved] new or resized cells, [llength $touched] nets routed again"
+  puts "ECO hot spot: [llength [lmap net $touched {expr {[dict exists $hot_nets $net] ? $net : [continue]}}]] of its nets routed again"
 
   # The router's reader pairs the start of a path with the point after a
   # turn when that point carries an extension, and then stops on a diagonal
