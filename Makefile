@@ -167,20 +167,30 @@ route: $(RUN)/7_route.odb
 # Sizing, buffering and hold repair on extracted parasitics, with the
 # changed nets routed again. The stage copies the database when nothing is
 # left to repair.
-ECO_INPUTS = flow/eco.tcl flow/clock_slew.tcl flow/diodes.tcl flow/port_buffers.tcl flow/reroute.tcl flow/extract.tcl flow/macro_lead.tcl flow/fences.tcl flow/buffer_chains.tcl flow/scan_free.tcl $(FUNC_SDC) $(COMMON) $(RUN)/7_route.odb
+ECO_INPUTS = flow/eco.tcl flow/eco_hot_spots.txt flow/clock_slew.tcl flow/diodes.tcl flow/port_buffers.tcl flow/reroute.tcl flow/extract.tcl flow/macro_lead.tcl flow/fences.tcl flow/buffer_chains.tcl flow/scan_free.tcl $(FUNC_SDC) $(COMMON) $(RUN)/7_route.odb
+# An ECO round that ends on router markers is tried once more from its
+# input, with the places of those markers left alone (flow/eco.tcl, PIN-ACCESS
+# HOT SPOTS). $(1): round, $(2): the round's database name.
+define eco_round
+	rm -f $(RUN)/$(2)_retry_drc.rpt $(RUN)/$(2)_retry.log
+	$(TREE_ENV) ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl > $(RUN)/$(2).log 2>&1 || { tail -20 $(RUN)/$(2).log; rm -f $(RUN)/$(2).odb; exit 1; }
+	@grep -E '^ECO' $(RUN)/$(2).log
+	@if grep -q '^failed: router markers' $(RUN)/$(2).status; then \
+	  $(TREE_ENV) ECO_ROUND=$(1) ECO_RETRY=1 $(OPENROAD) flow/eco.tcl > $(RUN)/$(2)_retry.log 2>&1 \
+	    || { tail -20 $(RUN)/$(2)_retry.log; rm -f $(RUN)/$(2).odb; exit 1; }; \
+	  grep -E '^ECO' $(RUN)/$(2)_retry.log; fi
+endef
 $(RUN)/7_eco.inputs: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 $(RUN)/7_eco.odb: $(RUN)/7_eco.inputs
-	$(TREE_ENV) $(OPENROAD) flow/eco.tcl > $(RUN)/7_eco.log 2>&1 || { tail -20 $(RUN)/7_eco.log; exit 1; }
-	@grep -E '^ECO' $(RUN)/7_eco.log
+	$(call eco_round,1,7_eco)
 
 # Round 2 repairs what round 1's new wires leave (flow/eco.tcl, ECO ROUNDS).
 ECO2_INPUTS = $(filter-out $(RUN)/7_route.odb,$(ECO_INPUTS)) $(RUN)/7_eco.odb
 $(RUN)/7_eco2.inputs: $(ECO2_INPUTS) FORCE
 	$(call stamp,$(ECO2_INPUTS))
 $(RUN)/7_eco2.odb: $(RUN)/7_eco2.inputs
-	$(TREE_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $(RUN)/7_eco2.log 2>&1 || { tail -20 $(RUN)/7_eco2.log; exit 1; }
-	@grep -E '^ECO' $(RUN)/7_eco2.log
+	$(call eco_round,2,7_eco2)
 
 eco: $(RUN)/7_eco2.odb
 

@@ -432,30 +432,57 @@ if {$needed} {
     }
     puts "ECO wire loads on $loaded new nets"
   }
-  # PIN-ACCESS HOT SPOT LEFT ALONE
-  # The detailed route's last markers mark where pin access is tightest.
-  # R24's detailed route ended with one Metal2 marker at (1010.3, 221.2) um
-  # among packed sg13g2_a22oi_1 cells of the union queue, where R22's had
-  # left its last markers too; R24's ECO ended with two markers 1 and 26 um
-  # from it, R24b's with four, and a trial of this ECO on R24's layout with
-  # one 6 um from it, each between two nets that the ECO had routed again
-  # for a change elsewhere on them, and neither marker rounds nor moved
-  # cells cleared them. So every net with a pin on a cell within 30 um of
-  # those markers, and every cell on such a net, is left alone by the
-  # repair below (do-not-touch), and none of them is routed again.
+  # PIN-ACCESS HOT SPOTS LEFT ALONE
+  # Where pin access is tightest, a net that the ECO routes again for a
+  # change elsewhere on it can find no clean way back to its pins. The
+  # union queue's packed sg13g2_a22oi_1 rows near (1010, 221) um held the
+  # detailed route's last marker in R22 and R24, and the ECO's last markers
+  # in R24 (two, 1 and 26 um from it), R24b (four) and a trial of commit
+  # 9e5578f on R24's layout (one, 6 um from it), each between two nets that
+  # the ECO had routed again for a change elsewhere on them; neither marker
+  # rounds nor moved cells cleared them. A hot spot is a place where a
+  # router left a marker: the detailed route's last markers, the points of
+  # flow/eco_hot_spots.txt (the markers above, for this placement), and, on
+  # a retry, the markers that the failed attempt left (ECO_RETRY, see the
+  # Makefile). Every signal net with a pin on a cell within 30 um of a hot
+  # spot, and every cell on such a net, is left alone by the repair below
+  # (do-not-touch), so that none of them is routed again. On R24's layout
+  # the first hot spot alone held 536 nets and 1,523 cells, and the sizer
+  # still ended at +0.021 ns on its estimates (+0.024 ns without it).
   set hot_boxes {}
   set grow [ord::microns_to_dbu 30.0]
-  set channel [open $run_dir/7_1_droute_drc.rpt]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend hot_boxes [list [expr {[ord::microns_to_dbu $x0] - $grow}] [expr {[ord::microns_to_dbu $y0] - $grow}] \
-        [expr {[ord::microns_to_dbu $x1] + $grow}] [expr {[ord::microns_to_dbu $y1] + $grow}]]
-    } elseif {[string match "*bbox*" $line]} {
-      close $channel
-      error "unread marker line: $line"
+  proc hot_spot_markers {report grow} {
+    set boxes {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $grow}] [expr {[ord::microns_to_dbu $y0] - $grow}] \
+          [expr {[ord::microns_to_dbu $x1] + $grow}] [expr {[ord::microns_to_dbu $y1] + $grow}]]
+      } elseif {[string match "*bbox*" $line]} {
+        close $channel
+        error "unread marker line in $report: $line"
+      }
     }
+    close $channel
+    return $boxes
+  }
+  lappend hot_boxes {*}[hot_spot_markers $run_dir/7_1_droute_drc.rpt $grow]
+  set channel [open flow/eco_hot_spots.txt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^\s*([0-9.]+)\s+([0-9.]+)\s} $line -> x y]} {
+      close $channel
+      error "unread line in flow/eco_hot_spots.txt: $line"
+    }
+    lappend hot_boxes [list [expr {[ord::microns_to_dbu $x] - $grow}] [expr {[ord::microns_to_dbu $y] - $grow}] \
+      [expr {[ord::microns_to_dbu $x] + $grow}] [expr {[ord::microns_to_dbu $y] + $grow}]]
   }
   close $channel
+  if {[info exists ::env(ECO_RETRY)]} {
+    lappend hot_boxes {*}[hot_spot_markers $run_dir/${out}_retry_drc.rpt $grow]
+  }
   set hot_nets {}
   set hot_cells {}
   if {[llength $hot_boxes] > 0} {
@@ -487,7 +514,7 @@ if {$needed} {
       $inst setDoNotTouch 1
     }
   }
-  puts "ECO hot spot: [llength $hot_boxes] markers of the detailed route, [dict size $hot_nets] nets and [dict size $hot_cells] cells within 30 um of them left alone"
+  puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets and [dict size $hot_cells] cells within 30 um of them left alone"
   repair_design -slew_margin 10 -cap_margin 10
   load_new_nets
   repair_timing -setup -setup_margin 0.02 -max_passes 2000
@@ -535,7 +562,7 @@ if {$needed} {
     }
   }
   puts "ECO [llength $moved] new or resized cells, [llength $touched] nets routed again"
-  puts "ECO hot spot: [llength [lmap net $touched {expr {[dict exists $hot_nets $net] ? $net : [continue]}}]] of its nets routed again"
+  puts "ECO hot spots: [llength [lmap net $touched {expr {[dict exists $hot_nets $net] ? $net : [continue]}}]] of its nets routed again"
 
   # The router's reader pairs the start of a path with the point after a
   # turn when that point carries an extension, and then stops on a diagonal
@@ -671,24 +698,9 @@ if {$needed} {
     puts "ECO markers after marker round $marker_rounds: $markers"
   }
   puts "ECO marker rounds $marker_rounds"
-  # Up to two rounds that move the cells under the last few markers
-  # (flow/reroute.tcl), while each leaves fewer than the one before.
-  set cell_rounds 0
-  while {$cell_rounds < 2 && $markers > 0 && $markers <= 20} {
-    incr cell_rounds
-    set previous $markers
-    if {[catch {cell_round $run_dir/${out}_drc.rpt ECO} message]} {
-      puts "ECO failed: detailed route stopped in cell round $cell_rounds ($message), the routed database is passed on without the repair"
-      file copy -force $run_dir/$in.odb $run_dir/$out.odb
-      eco_status "failed"
-      exit
-    }
-    set markers [eco_markers $run_dir/${out}_drc.rpt]
-    puts "ECO markers after cell round $cell_rounds: $markers"
-    if {$markers >= $previous} {
-      break
-    }
-  }
+  # Cells under the last markers are not moved: R24b's cell round moved
+  # the seven cells under R24's two markers and ended its 30 passes at four.
+  # A retry leaves the hot spots of the failed attempt alone instead.
   # One diode round for the antenna violations that the ECO's routing left,
   # with its router bounded as a marker round's.
   if {$markers == 0 && [check_antennas -report_file $run_dir/${aux}_antenna.rpt] > 0} {
@@ -715,9 +727,10 @@ if {$needed} {
   eco_figures "after repair"
   if {$markers > 0} {
     file rename -force $run_dir/${out}_repaired.odb $run_dir/${out}_markers.odb
-    puts "ECO failed: $markers router markers left after the bounded router, $marker_rounds marker rounds and $cell_rounds cell rounds, the routed database is passed on without the repair (the repaired one is ${out}_markers.odb)"
+    puts "ECO failed: $markers router markers left after the bounded router and $marker_rounds marker rounds, the routed database is passed on without the repair (the repaired one is ${out}_markers.odb)"
     file copy -force $run_dir/$in.odb $run_dir/$out.odb
-    eco_status "failed"
+    file copy -force $run_dir/${out}_drc.rpt $run_dir/${out}_retry_drc.rpt
+    eco_status "failed: router markers"
     exit
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
