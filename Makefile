@@ -192,14 +192,18 @@ $(RUN)/7_eco2.inputs: $(ECO2_INPUTS) FORCE
 $(RUN)/7_eco2.odb: $(RUN)/7_eco2.inputs
 	$(call eco_round,2,7_eco2)
 
-eco: $(RUN)/7_eco2.odb
+# ECO_ROUNDS=1 stops after round 1, and the views are written from it.
+ECO_ROUNDS ?= 2
+ECO_LAST := $(if $(filter 1,$(ECO_ROUNDS)),7_eco,7_eco2)
+
+eco: $(RUN)/$(ECO_LAST).odb
 
 # HAND-OFF VIEWS
-FINAL_INPUTS = flow/final.tcl flow/check_lef.py flow/stream_gds.py $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) $(RUN)/7_eco2.odb
+FINAL_INPUTS = flow/final.tcl flow/check_lef.py flow/stream_gds.py $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) $(RUN)/$(ECO_LAST).odb
 $(RUN)/final.inputs: $(FINAL_INPUTS) FORCE
-	$(call stamp,$(FINAL_INPUTS))
+	$(call stamp,$(FINAL_INPUTS),ECO_LAST=$(ECO_LAST))
 $(RUN)/final/hosta_sst.gds: $(RUN)/final.inputs
-	$(TREE_ENV) $(OPENROAD) flow/final.tcl > $(RUN)/8_final.log 2>&1 || { tail -20 $(RUN)/8_final.log; exit 1; }
+	$(TREE_ENV) ECO_LAST=$(ECO_LAST) $(OPENROAD) flow/final.tcl > $(RUN)/8_final.log 2>&1 || { tail -20 $(RUN)/8_final.log; exit 1; }
 	@grep -E '^(LEF|STREAM)' $(RUN)/8_final.log
 
 # Each corner's Liberty view in a session of its own, from the model SDC.

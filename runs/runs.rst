@@ -316,3 +316,33 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - route stage as R24's (1 marker, 0 after its marker round; 40 diodes); ECO 2 after its 12 passes and after its marker round, then 343, 197, 167, 142, 142, 137, 137, 137, 137, 137, 89, 38, 38, 6, 6, 6 and 4 after passes 0 to 16 of its first cell round and 4 up to its pass 29; the ECO passed the route stage's layout on
      - R24's
      - r24-release
+   * - R24 region-round trial
+     - R24b's ECO layout with its 4 markers (``7_eco_markers.odb``), a script outside the flow (6 threads)
+     - detailed route of the 79 nets of the 26 cells within 5 um of the markers, stopped after pass 8
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 902, 318, 309, 282, 238, 185, 162 and 160 after passes 0 to 7 (35 min); not kept
+     - not measured
+     - r25-release
+   * - R24 ECO trial 1
+     - flow/eco.tcl of 9e5578f on R24's route-stage layout (14 threads, beside R25's detailed route)
+     - the ECO's marker round, stopped
+     - sizer +0.021 on its estimates
+     - not measured
+     - not measured
+     - not run
+     - 8,128 after pass 0, 1 after the 12 passes, and 56, 9, 8, 3, 3, then 1 in the marker round; the marker among the union queue rows at (1016.6, 220.8) um
+     - not measured
+     - r25-release
+   * - R24 ECO trial 2
+     - flow/eco.tcl of 29c6c1b on R24's route-stage layout (hot spot from the detailed route's last marker)
+     - the ECO to its end (failed on markers)
+     - -0.360 on the repaired layout with markers
+     - not measured
+     - +0.049 ns on the repaired layout
+     - not run
+     - 7,993 after pass 0, 12 after the 12 passes, 12 after the marker round, all at (822, 547) um, 4 nets
+     - not measured
+     - r25-release
