@@ -192,9 +192,10 @@ $(RUN)/7_eco2.inputs: $(ECO2_INPUTS) FORCE
 $(RUN)/7_eco2.odb: $(RUN)/7_eco2.inputs
 	$(call eco_round,2,7_eco2)
 
-# ECO_ROUNDS=1 stops after round 1, and the views are written from it.
+# ECO_ROUNDS=1 stops after round 1, and the views are written from it;
+# ECO_ROUNDS=0 writes them from the route stage's layout, without the ECO.
 ECO_ROUNDS ?= 2
-ECO_LAST := $(if $(filter 1,$(ECO_ROUNDS)),7_eco,7_eco2)
+ECO_LAST := $(if $(filter 0,$(ECO_ROUNDS)),7_route,$(if $(filter 1,$(ECO_ROUNDS)),7_eco,7_eco2))
 
 eco: $(RUN)/$(ECO_LAST).odb
 

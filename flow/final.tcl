@@ -1,8 +1,8 @@
 source flow/setup.tcl
 # The last ECO round's database (Makefile, ECO_ROUNDS).
 set eco_last [expr {[info exists ::env(ECO_LAST)] ? $::env(ECO_LAST) : "7_eco2"}]
-if {$eco_last ni {7_eco 7_eco2}} {
-  error "ECO_LAST $eco_last: the ECO's databases are 7_eco and 7_eco2"
+if {$eco_last ni {7_route 7_eco 7_eco2}} {
+  error "ECO_LAST $eco_last: the layouts are 7_route, 7_eco and 7_eco2"
 }
 read_db $run_dir/$eco_last.odb
 set final_dir $run_dir/final
