@@ -504,14 +504,15 @@ if {$needed} {
         }
       }
     }
+    # Only the nets are do-not-touch: with their cells too, repair_design
+    # stopped on R25e's layout (RSZ-3006) when a net that it buffered, the
+    # scan enable of a hot spot's register, had a do-not-touch load. A
+    # cell on a hot net that the repair resizes gets its master back below.
     foreach net [dict keys $hot_nets] {
       $net setDoNotTouch 1
       foreach iterm [$net getITerms] {
-        dict set hot_cells [$iterm getInst] 1
+        dict set hot_cells [[$iterm getInst] getName] 1
       }
-    }
-    foreach inst [dict keys $hot_cells] {
-      $inst setDoNotTouch 1
     }
   }
   puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets and [dict size $hot_cells] cells within 30 um of them left alone"
@@ -534,9 +535,15 @@ if {$needed} {
   foreach net [dict keys $hot_nets] {
     $net setDoNotTouch 0
   }
-  foreach inst [dict keys $hot_cells] {
-    $inst setDoNotTouch 0
+  set restored 0
+  foreach name [dict keys $hot_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+      incr restored
+    }
   }
+  puts "ECO hot spots: $restored resized cells on their nets given their masters back"
   adopt_new_cells seam
   # Only new and resized cells move; every other cell is locked
   # (flow/reroute.tcl).
