@@ -516,12 +516,23 @@ if {$needed} {
     }
   }
   puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets and [dict size $hot_cells] cells within 30 um of them left alone"
-  repair_design -slew_margin 10 -cap_margin 10
-  load_new_nets
-  repair_timing -setup -setup_margin 0.02 -max_passes 2000
-  remove_buffer_chains
-  load_new_nets
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+  # The resizer does not always keep to do-not-touch nets: on R25e's
+  # layout repair_timing stopped on ODB-0372 when it rebuffered a driver
+  # whose net reached a hot spot's net. A repair that stops passes the
+  # routed database on, and the stop is reported.
+  if {[catch {
+    repair_design -slew_margin 10 -cap_margin 10
+    load_new_nets
+    repair_timing -setup -setup_margin 0.02 -max_passes 2000
+    remove_buffer_chains
+    load_new_nets
+    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+  } message]} {
+    puts "ECO failed: the repair stopped ($message), the routed database is passed on without the repair"
+    file copy -force $run_dir/$in.odb $run_dir/$out.odb
+    eco_status "failed: repair stopped"
+    exit
+  }
 
   # New and resized cells. A cell that legalization moves changes its nets'
   # pins, so those nets are routed again below.
