@@ -346,3 +346,33 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 7,993 after pass 0, 12 after the 12 passes, 12 after the marker round, all at (822, 547) um, 4 nets
      - not measured
      - r25-release
+   * - R25
+     - clean clone of 396951b (``make signoff``), fast-forwarded to 9e5578f and 29c6c1b during its detailed route and to ff533af before its ECO (make started again)
+     - ECO round 1, stopped in its marker round
+     - -3.578 before the first global-route repair, -0.372 after the third route; -1.745 func on the extracted route-stage layout; sizer -0.252 on its estimates
+     - -3.957 at global route
+     - -0.225 ns on the route-stage layout
+     - 41 in the congestion map (36 gcells)
+     - 0 after the detailed route's 17 passes (1 h 9 min); route stage 0, 45 diodes, 0 antennas; ECO 27 after its 12 passes (1 h 23 min), 153 and 48 in its marker round
+     - not measured
+     - r25-release
+   * - R25r
+     - copy of R25's clone at its route stage, fast-forwarded to 40c13a3 (``make signoff ECO_ROUNDS=0``)
+     - sign-off of the route-stage layout (release 1.0)
+     - -1.745 func, +0.048 shift (sign-off)
+     - -55.5 endpoint TNS, func (sign-off)
+     - -0.225 ns fast, -0.190 ns typical, -0.054 ns slow (sign-off)
+     - R25's
+     - router check passes; kit deck clean; LVS clean; antennas pass
+     - 683,728 (sign-off)
+     - r25-release
+   * - R25e
+     - copy of R25's clone at its route stage, fast-forwarded to 7434346, 79957bc and 3e7b2bf (``make signoff ECO_ROUNDS=1``, then ``make eco``)
+     - ECO round 1: the repair stopped (RSZ-3006, then ODB-0372) with the hot spots' nets do-not-touch; at 3e7b2bf the stop passed the route-stage layout on
+     - not reached
+     - not reached
+     - not reached
+     - R25's
+     - not routed
+     - not measured
+     - r25-release
