@@ -445,10 +445,8 @@ if {$needed} {
   # flow/eco_hot_spots.txt (the markers above, for this placement), and, on
   # a retry, the markers that the failed attempt left (ECO_RETRY, see the
   # Makefile). Every signal net with a pin on a cell within 30 um of a hot
-  # spot, and every cell on such a net, is left alone by the repair below
-  # (do-not-touch), so that none of them is routed again. On R24's layout
-  # the first hot spot alone held 536 nets and 1,523 cells, and the sizer
-  # still ended at +0.021 ns on its estimates (+0.024 ns without it).
+  # spot is left as it was: the repair's changes on it are undone below, so
+  # that none of them is routed again.
   set hot_boxes {}
   set grow [ord::microns_to_dbu 30.0]
   proc hot_spot_markers {report grow} {
@@ -484,7 +482,6 @@ if {$needed} {
     lappend hot_boxes {*}[hot_spot_markers $run_dir/${out}_retry_drc.rpt $grow]
   }
   set hot_nets {}
-  set hot_cells {}
   if {[llength $hot_boxes] > 0} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
@@ -497,33 +494,28 @@ if {$needed} {
           foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-              dict set hot_nets $net 1
+              dict set hot_nets [$net getName] 1
             }
           }
           break
         }
       }
     }
-    # Only the nets are do-not-touch: with their cells too, repair_design
-    # stopped on R25e's layout (RSZ-3006) when a net that it buffered, the
-    # scan enable of a hot spot's register, had a do-not-touch load. A
-    # cell on a hot net that the repair resizes gets its master back below.
-    foreach net [dict keys $hot_nets] {
-      $net setDoNotTouch 1
-      foreach iterm [$net getITerms] {
-        dict set hot_cells [[$iterm getInst] getName] 1
-      }
-    }
   }
-  puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets and [dict size $hot_cells] cells within 30 um of them left alone"
-  # The resizer does not always keep to do-not-touch nets: on R25e's
-  # layout repair_timing stopped on ODB-0372 when it rebuffered a driver
-  # whose net reached a hot spot's net. A repair that stops passes the
-  # routed database on, and the stop is reported.
+  puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets with a pin within 30 um of them"
+  # The repair runs freely, and its changes on the hot spots' nets are
+  # undone after it. Do-not-touch nets and cells stopped the resizer on
+  # R25e's layout: repair_design on RSZ-3006 (a buffer for the scan enable
+  # of a hot spot's register, whose cell was do-not-touch) and, with the
+  # nets alone do-not-touch, repair_timing on ODB-0372 (a rebuffered driver
+  # whose net reached a hot spot's net). Pin swaps, gate clones and buffer
+  # removal are left out of the setup repair, since they cannot be undone
+  # by resizing back or by taking new buffers out. A repair that stops
+  # passes the routed database on, and the stop is reported.
   if {[catch {
     repair_design -slew_margin 10 -cap_margin 10
     load_new_nets
-    repair_timing -setup -setup_margin 0.02 -max_passes 2000
+    repair_timing -setup -setup_margin 0.02 -max_passes 2000 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     remove_buffer_chains
     load_new_nets
     repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
@@ -533,6 +525,57 @@ if {$needed} {
     eco_status "failed: repair stopped"
     exit
   }
+  eco_figures "repaired, on estimates for the new nets"
+
+  # UNDO ON THE HOT SPOTS' NETS
+  # A hot net whose pins changed gets back its cells' masters, and loses
+  # the new buffers on it, which remove_buffers takes out and whose loads
+  # it puts back on the hot net, their input; a buffer behind a removed one
+  # comes onto the hot net and goes in the next pass.
+  proc changed_hot_nets {} {
+    set changed {}
+    foreach name [dict keys $::hot_nets] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL" || [net_pins $net] ne [dict get $::before $name]} {
+        lappend changed $name
+      }
+    }
+    return $changed
+  }
+  set changed [changed_hot_nets]
+  set changed_first [llength $changed]
+  set resized_back 0
+  set buffers_out 0
+  for {set pass 0} {$pass < 10 && [llength $changed] > 0} {incr pass} {
+    set new_buffers {}
+    foreach name $changed {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {![dict exists $masters $inst_name]} {
+          if {[[$inst getMaster] getType] eq "CORE" && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            dict set new_buffers $inst_name 1
+          }
+        } elseif {[dict get $masters $inst_name] ne [[$inst getMaster] getName]} {
+          $inst swapMaster [[ord::get_db] findMaster [dict get $masters $inst_name]]
+          incr resized_back
+        }
+      }
+    }
+    if {[dict size $new_buffers] == 0} {
+      break
+    }
+    remove_buffers {*}[dict keys $new_buffers]
+    incr buffers_out [dict size $new_buffers]
+    set changed [changed_hot_nets]
+  }
+  set changed [changed_hot_nets]
+  puts "ECO hot spots: $changed_first of their nets changed by the repair; $resized_back cells resized back and $buffers_out new buffers taken out; [llength $changed] nets still changed ([lrange $changed 0 9])"
+  eco_figures "after the undo, on estimates for the new nets"
 
   # New and resized cells. A cell that legalization moves changes its nets'
   # pins, so those nets are routed again below.
@@ -543,18 +586,6 @@ if {$needed} {
       lappend moved $inst
     }
   }
-  foreach net [dict keys $hot_nets] {
-    $net setDoNotTouch 0
-  }
-  set restored 0
-  foreach name [dict keys $hot_cells] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-      incr restored
-    }
-  }
-  puts "ECO hot spots: $restored resized cells on their nets given their masters back"
   adopt_new_cells seam
   # Only new and resized cells move; every other cell is locked
   # (flow/reroute.tcl).
@@ -580,7 +611,7 @@ if {$needed} {
     }
   }
   puts "ECO [llength $moved] new or resized cells, [llength $touched] nets routed again"
-  puts "ECO hot spots: [llength [lmap net $touched {expr {[dict exists $hot_nets $net] ? $net : [continue]}}]] of its nets routed again"
+  puts "ECO hot spots: [llength [lmap net $touched {expr {[dict exists $hot_nets [$net getName]] ? $net : [continue]}}]] of their nets routed again"
 
   # The router's reader pairs the start of a path with the point after a
   # turn when that point carries an extension, and then stops on a diagonal
