@@ -4,14 +4,15 @@ R25: the ECO's clock detours, rounds and hot spots
 R25 is ``make signoff`` in a clean clone of commit 396951b with an empty ``build/``, started at 02:51. Its stages to the route stage read the files of 396951b, which are those of R24b. Three ECO changes were written while it routed, each from a cause found on R24's layout, and the clone was fast-forwarded to them during its detailed route (9e5578f at 03:54, 29c6c1b at 04:25); none of them touches a file that a stage before the ECO reads. Its make run was stopped at 04:41 in its ECO, before the router, when its detailed route had ended with no marker and so left the hot spot of 29c6c1b empty, and started again at 04:44 at ff533af: every stage up to the route stage was up to date, and the ECO ran from its start. The clone was pulled to 964bd37 at 05:56, which changes only the Makefile's last stages, ``flow/final.tcl`` and the runs table, while that ECO ran on the files of ff533af. The ECO was stopped at 06:12 in its marker round (below). Two copies of the clone, without the ECO's files, went on from its route stage:
 
 * R25r, at 40c13a3, ``make signoff ECO_ROUNDS=0``: the views and the sign-off of the route stage's layout.
-* R25e, at 7434346, ``make signoff ECO_ROUNDS=1``: ECO round 1 with the hot spots that R25's ECO had shown, then the views and the sign-off.
+* R25e, from 7434346 to 56df8b7, ECO round 1 with the hot spots that R25's ECO had shown, then ``make signoff ECO_ROUNDS=1``: the views and the sign-off of round 1's layout.
+* R25f, a copy of R25e's clone after its round 1 at 56df8b7, ``make signoff``: ECO round 2, the views and the sign-off. Its figures are release 1.0's.
 
 Changes, each from a cause
 --------------------------
 
 * **Clock tree nets routed round the macros** (9e5578f, ``flow/eco.tcl``). On R24's route-stage layout ten register-tree nets of 220 to 380 um half perimeter were routed 590 to 1,420 um round the ends of the macro rows, since the macros take Metal1 to Metal4 and Metal5 over them is closed to signals; the latest register (2.809 ns) sat behind four of them. With the ten ``sg13g2_buf_8`` drivers swapped for ``sg13g2_buf_16`` on R24's extracted wires (a script outside the flow, slow corner), the latest register came 0.243 ns earlier (2.809 to 2.566 ns) and ``u_resolve.m_axis_blob_tdata[48]_reg``, the port register that set the port skew, 0.226 ns earlier. The ECO now does this to every tree net routed over twice its half perimeter and over 400 um, before it measures the macro leads. R25's route-stage layout had the same ten nets (679 to 1,602 um routed).
 * **Second ECO round** (9e5578f, ``Makefile``, ``flow/eco.tcl``). R24's sizer ended at +0.024 ns on its estimates and its repaired layout extracted at -0.324 ns with 8 slew and 5 capacitance pins; round 2 (``7_eco2``) repairs what round 1's wires leave, only on a layout that round 1 repaired and routed clean. Each round writes its outcome to a ``.status`` file. ``ECO_ROUNDS=1`` stops after round 1 and ``ECO_ROUNDS=0`` writes the views from the route stage's layout (964bd37, 40c13a3).
-* **Hot spots left alone** (29c6c1b, ff533af, 7434346). The places where a router left its last markers on this placement are listed in ``flow/eco_hot_spots.txt``, with the detailed route's own last markers and, on a retry, the markers of the failed attempt. Every signal net with a pin on a cell within 30 um of one, and every cell on such a net, is do-not-touch for the ECO's repair, so that none of them is routed again. A round that ends on router markers is run once more from its input with its markers added. The cell rounds of ff936ab are dropped (R24b's ended at 4 markers from 2).
+* **Hot spots left alone** (29c6c1b, ff533af, 7434346, 3e7b2bf, 56df8b7). The places where a router left its last markers on this placement are listed in ``flow/eco_hot_spots.txt``, with the detailed route's own last markers and, on a retry, the markers of the failed attempt. At first every signal net with a pin on a cell within 30 um of one, and its cells, were do-not-touch for the ECO's repair; that stopped the resizer (R25e, below), and from 56df8b7 the repair runs freely and its changes on those nets are undone before the legalization. A round that ends on router markers is run once more from its input with its markers added, and a repair that stops passes the routed database on. The cell rounds of ff936ab are dropped (R24b's ended at 4 markers from 2).
 * **The shift crossing bound**: R24's ``func`` setup report holds the same path, ``u_cfg_port.core_address[2]`` to ``u_regs.core_read_data[19]``, at the same -0.698 ns, behind the worst ``func`` path; the ECO reads ``func`` and so repairs it. The statement that only the shift constraints time it was wrong.
 
 Trials on R24's layout
@@ -79,10 +80,79 @@ The ECO found the same ten detoured tree nets as on R24's layout (679 to 1,602 u
 
 The bounded router counted 7,171, 1,402, 1,228, 498, 306, 165, 111, 81, 74, 74, 74, 27 and 27 markers after passes 0 to 12 (1 h 23 min; passes 8, 9 and 10 took 23, 23 and 14 minutes with one thread busy). All 27 lie between 808 and 846 um east and 561 and 584 um north, at the west band's inner end, whose density after the tree and repair is 81.6%, and 26 to 40 um from the 12 markers of the trial of 29c6c1b on R24's layout; 23 of them are Metal2 shorts between ``_16388_`` and ``net9578``. Its marker round counted 153 and 48 after its first two passes, and the run was stopped there at 06:12, since a round of 30 such passes and the retry after it would have run for hours more.
 
-R25e: hot spots do-not-touch
-----------------------------
+R25e: hot spots, and an ECO routed clean
+----------------------------------------
 
-A copy of R25's clone without its ECO files, fast-forwarded to 7434346, whose hot-spot list adds the west band's markers: 10 points, 1,619 nets and 4,097 cells. Its repair_design stopped on RSZ-3006 (a buffer for the scan enable of a hot spot's register, whose cell was do-not-touch). At 79957bc only the nets were do-not-touch, and repair_timing stopped on ODB-0372 (it rebuffered ``u_compare.new_labels[2]_reg/Q`` and tried to take a pin off the do-not-touch net ``_17025_``). At 3e7b2bf a stopped repair passes the routed database on: ``make eco`` in that clone then ended round 1 with status "failed: repair stopped" and round 2 with "passed on", in 10 minutes. The resizer does not keep to do-not-touch nets on this design, so the hot spots must be met another way: the repair runs freely and its changes on the hot spots' nets are undone before the routing, which is not yet written.
+A copy of R25's clone without its ECO files, fast-forwarded to 7434346, whose hot-spot list adds the west band's markers: 10 points, 1,619 nets and 4,097 cells. With those nets and cells do-not-touch, its repair_design stopped on RSZ-3006 (a buffer for the scan enable of a hot spot's register, whose cell was do-not-touch). At 79957bc only the nets were do-not-touch, and repair_timing stopped on ODB-0372 (it rebuffered ``u_compare.new_labels[2]_reg/Q`` and tried to take a pin off the do-not-touch net ``_17025_``). At 3e7b2bf a stopped repair passes the routed database on: ``make eco`` in that clone then ended round 1 with status "failed: repair stopped" and round 2 with "passed on", in 10 minutes.
+
+At 56df8b7 the repair runs freely, without pin swaps, gate cloning or buffer removal in its setup repair, and its changes on the hot spots' nets are undone before the legalization. ``make eco ECO_ROUNDS=1`` in the clone, 06:39 to 07:06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+     - Slew / capacitance pins, slow
+   * - route-stage layout, extracted
+     - -1.745
+     - -0.225
+     - 36 / 9
+   * - after the repair, estimates for the new nets
+     - +0.022
+     - +0.029
+     - 18 / 8
+   * - after the undo (116 hot nets changed: 91 cells resized back, 40 new buffers out, 4 nets still changed)
+     - -1.812
+     - +0.029
+     - 18 / 8
+   * - repaired layout, extracted in a session of its own
+     - -1.427
+     - -0.263
+     - 13 / 6
+
+135 cells were new or resized and 317 nets routed again, 4 of them hot. The bounded router counted 3,644, 668, 680, 149, 51, 19, 19 and 0 markers after passes 0 to 7 (19 min 36 s in all), and one antenna round of 4 diodes routed clean (93, 2, 0). Round 1 ended "repaired" and passed its routed layout on. No clock driver read over 140 ps at typical after it. The undo showed why the hot spots matter to timing: the setup repair's gain lay on the hot spots' nets, that is, the worst paths run through the union queue's packed rows and the west band's inner end, where pin access is tightest.
+
+Two runs went on from this layout: R25e, ``make signoff ECO_ROUNDS=1`` in the clone (07:07 to 07:36), and R25f, ``make signoff`` in a copy of it, with ECO round 2.
+
+R25e's sign-off (signoff 1.6d) gave SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical failed only on listed items. Its figures against R25r's, the same layout before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R25r (route stage)
+     - R25e (ECO round 1)
+   * - setup, func, slow
+     - -1.745 ns, 170 endpoints
+     - -1.427 ns, 68 endpoints, ``u_compare.new_labels[63]`` to ``u_union_queue.held_mask[23]``
+   * - setup, shift, slow
+     - +0.048 ns
+     - +0.921 ns
+   * - hold, fast / typical / slow
+     - -0.225 / -0.190 / -0.054 ns
+     - -0.263 / -0.174 / +0.061 ns, worst ``u_input.band_data[47]_reg`` into seam bank 0's low macro (101 endpoints at fast)
+   * - clock slew, typical
+     - 147.14 ps
+     - 139.95 ps
+   * - port skew, clk_core, slow / typical
+     - 0.786 / 0.548 ns
+     - 0.568 ns (2 of 259) / passes
+   * - insertion, clk_core (check_clocks)
+     - 1.123 to 2.883 ns, fails
+     - 1.417 to 2.638 ns, mean 1.906 ns, passes
+   * - macro leads (check_clocks)
+     - 0.284 to 1.132 ns, 8 of 10 pins fail
+     - 0.358 to 0.470 ns, all pass
+   * - slew and capacitance pins, slow
+     - 36 and 9
+     - 15 and 7
+   * - DRC, LVS, antennas, routing, IR, power
+     - pass, 29.81 mW
+     - pass, IR 0.103%, 29.97 mW
+
+The clock figures are the ECO's detour upsizing and lead retune at work: the latest register came 0.245 ns earlier and ``check_clocks`` passes. Hold got worse at fast on the ECO's new wires; its estimate had read +0.029 ns.
+
 
 R25r: the route stage's layout signed off
 -----------------------------------------
@@ -126,7 +196,7 @@ A copy of R25's clone without its ECO files, fast-forwarded to 40c13a3: ``make s
      - 29/30, 17/20; 99.68/99.22%; 24/24; 6/6
      - the same
 
-The final floorplan check lists nine density misses (input fence 72.3%, resolve 66.9%, merge 65.1%, bank 1 65.1%, seam 65.9%, centre column 78.3%, west band inner end 81.6%, east band inner end 70.9%, north-west channel 65.1%); bank 1 and the north-west channel were new against R24's row, failed R25r's check and are now listed. ``signoff/pending`` takes R25r's figures; its rows for setup in ``shift`` and for clock slew are removed, since R25r passes them, and rows for hold and for port skew at typical are added.
+The final floorplan check listed nine density misses (input fence 72.3%, resolve 66.9%, merge 65.1%, bank 1 65.1%, seam 65.9%, centre column 78.3%, west band inner end 81.6%, east band inner end 70.9%, north-west channel 65.1%); bank 1 and the north-west channel were new against R24's row and failed R25r's check.
 
 Excerpt of R25r's sign-off log::
 
@@ -138,11 +208,74 @@ Excerpt of R25r's sign-off log::
     PASS  drc          3 of 3 items passed, 1159 s
     SIGNOFF FAIL hosta_sst (not signed off): 26 passed; failed: slack, clocks; open: electrical
 
+R25f: ECO round 2 and release 1.0
+---------------------------------
+
+A copy of R25e's clone after its round 1, ``make signoff`` at 56df8b7, 07:07 to 07:47. Round 2 read round 1's layout: setup -1.427 ns, hold -0.263 ns, slew 15 and capacitance 7 pins; macro leads 0.341 to 0.446 ns. Its sizer reached +0.022 ns setup and +0.021 ns hold on its estimates; 123 hot nets were changed and undone (92 cells resized back), 8 ``band_data`` nets stayed changed and were routed again. 123 cells new or resized, 244 nets routed again; the router counted 1,819, 290, 244, 25 and 0 after passes 0 to 4, and one antenna round of 2 diodes 102, 1 and 0. Repaired layout: setup -1.431 ns, hold +0.020 ns, slew 10, capacitance 7; "repaired".
+
+Signoff 1.6d gave SIGNOFF FAIL: 26 checks passed, clocks and electrical failed only on listed items, and slack failed on setup (listed) and on the pending row for hold, under which nothing failed any more; that row is removed. The project's scripts all passed, the clock check included (insertion 1.416 to 2.639 ns, leads 0.360 to 0.470 ns) and the floorplan check with its nine density misses listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R25r (route stage)
+     - R25e (round 1)
+     - R25f (round 2)
+   * - setup, func, slow
+     - -1.745 ns, 170 endpoints
+     - -1.427 ns, 68
+     - -1.431 ns, 63, ``u_compare.new_labels[63]`` to ``u_union_queue.held_mask[23]``
+   * - setup, shift, slow
+     - +0.048 ns
+     - +0.921 ns
+     - +0.921 ns
+   * - hold, fast
+     - -0.225 ns
+     - -0.263 ns
+     - +0.020 ns (typical +0.136, slow +0.270)
+   * - port skew, slow
+     - 0.786 ns
+     - 0.568 ns
+     - 0.568 ns, 2 of 259
+   * - clock slew, typical
+     - 147.14 ps
+     - 139.95 ps
+     - 139.96 ps
+   * - insertion, clk_core
+     - 2.883 ns
+     - 2.638 ns
+     - 2.639 ns
+   * - macro leads
+     - 0.284 to 1.132 ns
+     - 0.358 to 0.470 ns
+     - 0.360 to 0.470 ns
+   * - slew / capacitance pins, slow
+     - 36 / 9
+     - 15 / 7
+     - 10 / 7
+   * - cell area, power
+     - 683,728 um2, 29.81 mW
+     - 685,003 um2, 29.97 mW
+     - 686,681 um2, 29.98 mW
+
+``signoff/pending`` takes R25f's figures: its rows for setup in ``func``, port skew, electrical and density stay; the rows for setup in ``shift``, clock slew, hold and the project's clock check are removed, since R25f passes them. With those rows, ``signoff run --only slack,clocks,electrical`` on R25f's layout read all three open, none failed.
+
+Excerpt of R25f's sign-off log::
+
+    OPEN  electrical   7 of 19 items passed, 99 s
+    FAIL  slack        38 of 40 items passed, 100 s
+            fail pending/hold/*: nothing fails under the pending row hosta_sst:slack:hold/*: remove the row
+            fail setup/func/slow_1p08V_125C: -1.4306 ns (at least 0), u_compare.new_labels[63]_reg/Q to u_union_queue.held_mask[23]_reg/D; 63 of 10794 endpoints miss
+    OPEN  clocks       15 of 16 items passed, 183 s
+    SIGNOFF FAIL hosta_sst (not signed off): 26 passed; failed: slack; open: clocks, electrical
+
 .. image:: r25-routed.png
 
 What is left
 ------------
 
-* The ECO's routing ends on markers where pin access is tightest, and the resizer does not keep to do-not-touch nets there. Undoing the repair's changes on the hot spots' nets before routing is the next attempt; the density at the west band's inner end (81.6%) is the cause of one of the two hot spots.
-* The clock tree's detours round the macro rows: the ECO's upsizing is written but has not landed. A tree whose branches follow the channels is not yet written.
-* Hold on R25's route-stage layout, which the global-route repair left at -0.225 ns at fast, and which R24's did not.
+* Setup in ``func``: the worst paths run through the hot spots, where the ECO's changes are undone. The cause is the density at the west band's inner end (82.0%) and in the union queue's packed rows; placement must leave room there before the ECO can repair those paths.
+* Port skew at slow (0.568 ns): a tree whose branches follow the channels between the macro rows is not yet written.
+* Slew and capacitance at 10 and 7 pins, seam bank 1's macro inputs among them.
+* R24 and R25 differ from global route on with the same files and pinned thread counts; the cause was not found.

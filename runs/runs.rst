@@ -367,12 +367,22 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 683,728 (sign-off)
      - r25-release
    * - R25e
-     - copy of R25's clone at its route stage, fast-forwarded to 7434346, 79957bc and 3e7b2bf (``make signoff ECO_ROUNDS=1``, then ``make eco``)
-     - ECO round 1: the repair stopped (RSZ-3006, then ODB-0372) with the hot spots' nets do-not-touch; at 3e7b2bf the stop passed the route-stage layout on
-     - not reached
-     - not reached
-     - not reached
+     - copy of R25's clone at its route stage, fast-forwarded to 7434346, 79957bc, 3e7b2bf and 56df8b7 (``make signoff ECO_ROUNDS=1``, ``make eco``, then ``make eco ECO_ROUNDS=1`` and ``make signoff ECO_ROUNDS=1`` at 56df8b7)
+     - sign-off of ECO round 1's layout; at 7434346 and 79957bc the repair stopped (RSZ-3006, ODB-0372) on do-not-touch hot-spot nets
+     - sizer +0.022 on its estimates, -1.812 after the undo on the hot spots' nets; -1.427 func, +0.921 shift (sign-off)
+     - -34.0 endpoint TNS, func (sign-off)
+     - -0.263 ns fast, -0.174 ns typical, +0.061 ns slow (sign-off)
      - R25's
-     - not routed
-     - not measured
+     - ECO 3,644, 668, 680, 149, 51, 19, 19 and 0 after passes 0 to 7 (19 min 36 s), antenna round clean; router check passes; kit deck clean; LVS clean
+     - 685,003 (sign-off)
+     - r25-release
+   * - R25f
+     - copy of R25e's clone after its round 1, at 56df8b7 (``make signoff``: ECO round 2 and the rest)
+     - sign-off of ECO round 2's layout (release 1.0)
+     - -1.431 func, +0.921 shift (sign-off)
+     - -32.2 endpoint TNS, func (sign-off)
+     - +0.020 ns fast, every corner (sign-off)
+     - R25's
+     - ECO round 2 1,819, 290, 244, 25 and 0 after passes 0 to 4, antenna round clean; router check passes; kit deck clean; LVS clean; antennas pass
+     - 686,681 (sign-off)
      - r25-release
