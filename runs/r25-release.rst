@@ -259,7 +259,7 @@ Signoff 1.6d gave SIGNOFF FAIL: 26 checks passed, clocks and electrical failed o
      - 685,003 um2, 29.97 mW
      - 686,681 um2, 29.98 mW
 
-``signoff/pending`` takes R25f's figures: its rows for setup in ``func``, port skew, electrical and density stay; the rows for setup in ``shift``, clock slew, hold and the project's clock check are removed, since R25f passes them. With those rows, ``signoff run --only slack,clocks,electrical`` on R25f's layout read all three open, none failed.
+``signoff/pending`` takes R25f's figures: its rows for setup in ``func``, port skew, electrical and density stay; the rows for setup in ``shift``, clock slew, hold and the project's clock check are removed, since R25f passes them. With those rows, ``signoff run --only slack,clocks,electrical`` on R25f's layout read all three open, none failed, and a full ``signoff run signoff/hosta_sst.toml`` on R25f's files gave SIGNOFF OPEN: 27 checks passed; slack, clocks and electrical open.
 
 Excerpt of R25f's sign-off log::
 

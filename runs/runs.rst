@@ -378,7 +378,7 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - r25-release
    * - R25f
      - copy of R25e's clone after its round 1, at 56df8b7 (``make signoff``: ECO round 2 and the rest)
-     - sign-off of ECO round 2's layout (release 1.0)
+     - sign-off of ECO round 2's layout (release 1.0); SIGNOFF FAIL on the stale hold row, SIGNOFF OPEN with the release commit's rows
      - -1.431 func, +0.921 shift (sign-off)
      - -32.2 endpoint TNS, func (sign-off)
      - +0.020 ns fast, every corner (sign-off)
