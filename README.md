@@ -80,7 +80,7 @@ Open, with the figures above:
 
 ## Release 1.0
 
-Release 1.0 is R25f at commit 56df8b7, and it is **not signed off**. R25 ran `make signoff` from a clean clone to its route stage with the fast-forwards named in its record, and R25f ran `make signoff` at 56df8b7 in a copy of that clone from there to the end (two ECO rounds, the views, the sign-off command on both configurations and the project's own scripts); every figure in the targets table marked R25, R25r or R25f was checked against those runs. Signoff's verdict was SIGNOFF FAIL: on setup and port skew, which are listed, and on the pending row for hold that R25r had needed and R25f no longer does, since removed. With the release commit's pending rows, a full `signoff run signoff/hosta_sst.toml` on R25f's files (08:01 to 08:16) gave SIGNOFF OPEN: 27 checks passed, and slack, clocks and electrical failed only on listed items. That is not signed off, and `signoff run --release` was not run. The misses, each with its best figure and cause, are those under "Open" above and in `signoff/pending`.
+Release 1.0 is R25f at commit 56df8b7, and it is **not signed off**. R25 ran `make signoff` from a clean clone to its route stage with the fast-forwards named in its record, and R25f ran `make signoff` at 56df8b7 in a copy of that clone from there to the end (two ECO rounds, the views, the sign-off command on both configurations and the project's own scripts); every figure in the targets table marked R25, R25r or R25f was checked against those runs. Signoff's verdict was SIGNOFF FAIL: on setup and port skew, which are listed, and on the pending row for hold that R25r had needed and R25f no longer does, since removed. With the release commit's pending rows, a full `signoff run signoff/hosta_sst.toml` on R25f's files (07:57 to 08:16) gave SIGNOFF OPEN: 27 checks passed, and slack, clocks and electrical failed only on listed items. That is not signed off, and `signoff run --release` was not run. The misses, each with its best figure and cause, are those under "Open" above and in `signoff/pending`.
 
 ## Layout of the repository
 
