@@ -272,6 +272,149 @@ if {[llength $lead_changes] > 0} {
   set needed 1
 }
 
+# PORT REGISTERS BEHIND A DETOURED BRANCH
+# Sign-off holds every register on a path to or from a clk_core data port
+# (the s_axis and m_axis ports; the cfg ports are clocked by clk_cfg) within
+# 0.5 ns of the mean register arrival at every corner. On R25f's layout two
+# resolver output registers read 0.568 ns at slow: their leaf buffers,
+# clkbuf_leaf_210 and _211 at (1560, 675) um, hang on a tree net whose
+# driver the tree builder put at y = 922 um, 250 um above them, and arrived
+# 0.29 ns after the registers of the leaves beside them, which hang on
+# clknet_6_60 from (1533, 684) um. A leaf buffer that clocks a port
+# register later than 0.4 ns after the mean (0.1 ns inside the limit, for
+# the wires that the ECO routes again) is moved onto another tree net of its
+# register tree within 150 um of it, with fewer than eight loads, whose own
+# leaves' registers arrive within 0.35 ns of the mean (the leaf's load
+# makes them a little later); of those, the one whose driver lies nearest. A register's arrival is the capture clock delay
+# of its hold check at the slow corner, which carries the late derate, as
+# sign-off reads it.
+proc register_arrivals {} {
+  set arrivals {}
+  foreach path_end [sta::find_timing_paths -to [all_registers -data_pins] -path_delay min -corner slow \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[[$path_end path] pin] instance]
+    if {$inst ne "NULL" && [get_name [$path_end target_clk]] eq "clk_core"} {
+      dict set arrivals [get_full_name $inst] [expr {1e9 * [$path_end target_clk_delay]}]
+    }
+  }
+  return $arrivals
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+}
+set arrivals [register_arrivals]
+if {[dict size $arrivals] == 0} {
+  error "no clk_core register arrivals read"
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set data_ports [get_ports -quiet *_axis_*]
+if {[llength $data_ports] == 0} {
+  error "no clk_core data ports found"
+}
+set port_registers {}
+foreach path_end [sta::find_timing_paths -from [all_inputs] -to [all_registers -data_pins] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set pins [[$path_end path] pins]
+  if {[string match *_axis_* [get_full_name [lindex $pins end]]]} {
+    dict set port_registers [get_full_name [[lindex $pins 0] instance]] 1
+  }
+}
+foreach path_end [sta::find_timing_paths -to [get_ports *_axis_*] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set start [[lindex [[$path_end path] pins] end] instance]
+  if {$start ne "NULL"} {
+    dict set port_registers [get_full_name $start] 1
+  }
+}
+puts [format "ECO port registers: %d, clk_core register mean arrival %.3f ns at slow" [dict size $port_registers] $mean_arrival]
+set late_leaves {}
+foreach name [dict keys $port_registers] {
+  if {![dict exists $arrivals $name] || [dict get $arrivals $name] - $mean_arrival <= 0.4} {
+    continue
+  }
+  set register [sta::sta_to_db_inst [get_cells $name]]
+  set leaf [net_driver [[$register findITerm CLK] getNet]]
+  if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [$leaf getName]]} {
+    puts [format "ECO port register %s at %.3f ns: no leaf buffer to move" $name [dict get $arrivals $name]]
+    continue
+  }
+  puts [format "ECO port register %s at %.3f ns (%.3f over the mean), leaf %s" $name [dict get $arrivals $name] \
+    [expr {[dict get $arrivals $name] - $mean_arrival}] [$leaf getName]]
+  dict set late_leaves [$leaf getName] $leaf
+}
+set leaf_moves {}
+foreach leaf [dict values $late_leaves] {
+  set parent [[$leaf findITerm A] getNet]
+  if {![regexp {_(clk_core[a-z_]*)$} [$parent getName] -> tree]} {
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set best ""
+  set best_distance 0
+  foreach net [$block getNets] {
+    if {$net eq $parent || [$net getSigType] ne "CLOCK" || ![string match *_$tree [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] == 0 || [llength $loads] >= 8} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+    if {$distance > 150 || ($best ne "" && $distance >= $best_distance)} {
+      continue
+    }
+    # Its loads must be leaf buffers; their registers give the arrival.
+    set below {}
+    foreach load $loads {
+      if {![string match clkbuf_leaf_* [$load getName]]} {
+        set below {}
+        break
+      }
+      foreach sink [net_loads [[$load findITerm X] getNet]] {
+        set sink_name [$sink getName]
+        if {[dict exists $arrivals $sink_name]} {
+          lappend below [dict get $arrivals $sink_name]
+        }
+      }
+    }
+    if {[llength $below] == 0} {
+      continue
+    }
+    set expected [expr {[tcl::mathop::+ {*}$below] / [llength $below]}]
+    if {$expected - $mean_arrival <= 0.35} {
+      set best $net
+      set best_distance $distance
+      set best_expected $expected
+    }
+  }
+  if {$best eq ""} {
+    puts "ECO port leaf [$leaf getName]: no tree net within 150 um to move it to"
+    continue
+  }
+  set a [$leaf findITerm A]
+  $a disconnect
+  $a connect $best
+  lappend leaf_moves [$leaf getName]
+  puts [format "ECO port leaf %s moved from %s to %s (driver %.0f um away, its registers at %.3f ns)" \
+    [$leaf getName] [$parent getName] [$best getName] $best_distance $best_expected]
+}
+if {[llength $leaf_moves] > 0} {
+  set needed 1
+}
+
 # ANTENNAS
 # Violations left by the route stage get a diode each in the repair below
 # (flow/diodes.tcl), and those that the ECO's own routing leaves get one
