@@ -587,11 +587,19 @@ if {$needed} {
   # router left a marker: the detailed route's last markers, the points of
   # flow/eco_hot_spots.txt (the markers above, for this placement), and, on
   # a retry, the markers that the failed attempt left (ECO_RETRY, see the
-  # Makefile). Every signal net with a pin on a cell within 30 um of a hot
+  # Makefile). Every signal net with a pin on a cell within 10 um of a hot
   # spot is left as it was: the repair's changes on it are undone below, so
   # that none of them is routed again.
+  # The reach was 30 um at first. On R25's route-stage layout it held 1,619
+  # nets, many of them only through one far load of a fanout buffer (the
+  # worst path's cells lay 100 um and more from every hot spot), and setup
+  # read -1.812 ns after the undo where the sizer had ended at +0.022 ns.
+  # With 15 um it held 774 nets (-1.392 ns after the undo), and with 10 um
+  # 506 nets (-1.197 ns); round 1 with 10 um routed clean and extracted at
+  # -0.913 ns against -1.427 ns with 30 um, with hold, slew and capacitance
+  # as before (trials with this script on a copy of that layout).
   set hot_boxes {}
-  set grow [ord::microns_to_dbu 30.0]
+  set grow [ord::microns_to_dbu 10.0]
   proc hot_spot_markers {report grow} {
     set boxes {}
     set channel [open $report]
@@ -645,7 +653,7 @@ if {$needed} {
       }
     }
   }
-  puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets with a pin within 30 um of them"
+  puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets with a pin within 10 um of them"
   # The repair runs freely, and its changes on the hot spots' nets are
   # undone after it. Do-not-touch nets and cells stopped the resizer on
   # R25e's layout: repair_design on RSZ-3006 (a buffer for the scan enable
