@@ -386,3 +386,23 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - ECO round 2 1,819, 290, 244, 25 and 0 after passes 0 to 4, antenna round clean; router check passes; kit deck clean; LVS clean; antennas pass
      - 686,681 (sign-off)
      - r25-release
+   * - R26
+     - baf1a9b, clean clone (``make signoff``, 08:30 to 10:34)
+     - sign-off of ECO round 2's layout (release 1.0); SIGNOFF OPEN (26 passed; slack, clocks, electrical open on listed items)
+     - -0.372 global route; -1.431 func, +0.921 shift (sign-off)
+     - -32.2 endpoint TNS, func (sign-off)
+     - +0.020 ns fast, every corner (sign-off)
+     - 36 gcells after the third route
+     - detailed route 0 after 17 passes (51 min 50 s); ECO rounds routed clean; router check passes; kit deck clean; LVS clean; antennas pass
+     - 686,681 (sign-off)
+     - r26-release
+   * - R27
+     - 4149e2d, clean clone (``make signoff``), stopped at 11:50 in its route stage
+     - route stage; global route came out as R24's
+     - -0.569 global route
+     - -9.084 global route
+     - not run
+     - 34 gcells after the third route
+     - detailed route 1 after 19 passes
+     - not measured
+     - r26-release

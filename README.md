@@ -2,9 +2,9 @@
 
 Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector images the wafer in swaths that overlap by two rows and labels defect blobs inside each swath. This block joins the blobs that cross each seam with a union-find over two SRAM label tables, merges their bounding box, pixel count, peak and region set at one root, and sends one record for every finished blob. It is built on IHP SG13G2 at 120 MHz with eight SRAM macros, and kept on sky130 as a synthesized reference from the same RTL.
 
-![Routed layout of run R25f after its two ECO rounds](runs/r25-routed.png)
+![Routed layout of run R26 after its two ECO rounds](runs/r26-routed.png)
 
-**Status: release 1.0 is not signed off.** Its figures come from R25f (`runs/r25-release.rst`): `make signoff` of commit 56df8b7 run from R25's route stage, that is, the two ECO rounds, the views, the sign-off command and the project's own scripts. R25 is `make signoff` in a clean clone of commit 396951b; it was fast-forwarded during its detailed route to ECO changes that no stage before the ECO reads, and R25f, a copy of its clone, went on from its route stage at 56df8b7, so every stage of R25f read the files of its commit. Signoff fails on setup in `func` (-1.431 ns, 63 endpoints) and port skew at the slow corner (0.568 ns), with slew and capacitance at 10 and 7 pins at slow; hold at every corner, setup in `shift`, clock slew, routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence pass, and so do the project's clock and floorplan checks with the density misses listed. Every miss stands in `signoff/pending` with its figure.
+**Status: release 1.0 is not signed off.** Its figures come from R26 (`runs/r26-release.rst`): `make signoff` in a clean clone of commit baf1a9b, every level to GDS, both ECO rounds, the views, the sign-off command and the project's own scripts, from the files of that one commit. Signoff gives SIGNOFF OPEN: it fails only on listed items, setup in `func` (-1.431 ns, 63 endpoints), port skew at the slow corner (0.568 ns), and slew and capacitance (10 and 7 pins at slow); hold at every corner, setup in `shift`, clock slew, routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence pass, and so do the project's own scripts, the clock and floorplan checks with the density misses listed. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
@@ -30,57 +30,58 @@ The outline at the freeze:
 
 ## Targets against results
 
-Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. "R25f" is the sign-off of `make signoff` at commit 56df8b7 from R25's route stage; "R25r" is the sign-off of the same route-stage layout without the ECO. R08 ran the netlist of commit 58d7255, R12 to R25 that of commit de89a5e.
+Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. "R26" is `make signoff` in a clean clone of commit baf1a9b; it gave R25f's figures to the last digit (R25f: `make signoff` of 56df8b7 from R25's route stage, the same flow). "R25r" is the sign-off of R25's route-stage layout without the ECO. R08 ran the netlist of commit 58d7255, R12 to R26 that of commit de89a5e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -1.431 ns, 63 endpoints, comparator's second stage into the union queue filter (R25r, route stage: -1.745 ns; R24: -1.913 ns) | R25f |
-| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | passes, +0.921 ns (R25r: +0.048 ns on the register-port crossing bound; R24: -0.698 ns) | R25f |
-| Hold, every corner, func and shift | >= 0 | passes, +0.020 ns at fast (R25r: -0.225 ns) | R25f |
-| `clk_core` insertion delay | <= 2.7 ns at every sink | passes, 2.639 ns latest (`u_resolve.buffer[3][22]_reg`), mean 1.906 ns, slow corner, `sg13g2_buf_2` at the pin (R25r: 2.883 ns) | R25f, `scripts/check_clocks.tcl` |
-| Macro clock lead | 0.3 to 0.6 ns before the capture registers | passes, 0.360 to 0.470 ns at all ten macro clock pins (R25r: 0.284 to 1.132 ns) | R25f, `scripts/check_clocks.tcl` |
-| Clock slew at typical | <= 150 ps | passes, 139.96 ps worst (R24: 157.11 ps at 6 pins) | R25f |
-| Port skew, `clk_core` | <= 0.5 ns | 0.568 ns at slow, 2 of 259 port registers; passes at typical (R25r: 0.786 ns) | R25f |
+| `clk_core` setup, slow corner, func | WNS >= 0 at 8.333 ns | -1.431 ns, 63 endpoints, comparator's second stage into the union queue filter (R25r, route stage: -1.745 ns; R24: -1.913 ns) | R26 |
+| `clk_core` setup, slow corner, shift | WNS >= 0 at 40 ns | passes, +0.921 ns (R25r: +0.048 ns on the register-port crossing bound; R24: -0.698 ns) | R26 |
+| Hold, every corner, func and shift | >= 0 | passes, +0.020 ns at fast (R25r: -0.225 ns) | R26 |
+| `clk_core` insertion delay | <= 2.7 ns at every sink | passes, 2.639 ns latest (`u_resolve.buffer[3][22]_reg`), mean 1.906 ns, slow corner, `sg13g2_buf_2` at the pin (R25r: 2.883 ns) | R26, `scripts/check_clocks.tcl` |
+| Macro clock lead | 0.3 to 0.6 ns before the capture registers | passes, 0.360 to 0.470 ns at all ten macro clock pins (R25r: 0.284 to 1.132 ns) | R26, `scripts/check_clocks.tcl` |
+| Clock slew at typical | <= 150 ps | passes, 139.96 ps worst (R24: 157.11 ps at 6 pins) | R26 |
+| Port skew, `clk_core` | <= 0.5 ns | 0.568 ns at slow, 2 of 259 port registers; passes at typical (R25r: 0.786 ns) | R26 |
 | Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload` |
 | Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
 | Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
-| Size | about 31,000 cells, 8 macros | 33,016 cells (signoff's count), 8 macros | R25f |
-| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts; 686,681 um2 of cells on the final layout | R08, R16, R25f |
-| Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement (R16); on the final layout input fence 73.5%, resolve fence 67.0%, merge fence 66.0%, bank 1 fence 65.3%, seam fence 66.0%, centre column 78.5%, west band inner end 82.0%, east band inner end 70.9%, north-west channel 65.3% (`scripts/check_floorplan.tcl`) | R16, R25f |
-| Global-route overflow | 0 | 41 in the congestion map after the third route (36 gcells) | R25 |
-| Detailed route | no markers | signoff's router check passes; 0 markers after the detailed route's 17 passes (1 h 9 min); the ECO's rounds routed clean after 8 and 5 passes | R25, R25f |
-| Antennas | none | pass, 0 violations (45 diodes in the route stage, 4 and 2 in the ECO's rounds) | R25f |
-| Slew, capacitance and fanout | within Liberty and SDC limits | 10 slew and 7 capacitance pins over at the slow corner (R25r: 36 and 9); every port buffered | R25f |
-| Static IR drop | <= 2% per rail | passes, 0.103% (feed points of an assumed chip grid) | R25f |
-| DRC, LVS | clean | the kit's DRC deck clean, LVS clean | R25f |
-| Power, workload | recorded | 29.98 mW | R25f |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 control | R25f |
-| Coverage | 90% lines and branches | 99.68% lines, 99.22% branches | R25f |
-| Gate simulation, IHP netlists | all runs pass | 24 of 24 (synthesized and final netlists) | R25f |
-| Equivalence, RTL against final netlist | proved | passes (6 of 6 items); R19: 164 of 164 outputs and 4,739 of 4,739 registers proved equal | R25f, R19 sign-off |
-| Scan shift, every chain of the final netlist | passes | 9 chains (581 and 582 flops, 86 on `clk_cfg`), pass; the broken copies are rejected | R25f, `tests/scan` |
-| Four-state run of the final netlist | no control output unknown after reset | pass | R25f, `tests/xprop` |
+| Size | about 31,000 cells, 8 macros | 33,016 cells (signoff's count), 8 macros | R26 |
+| Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts; 686,681 um2 of cells on the final layout | R08, R16, R26 |
+| Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement (R16); on the final layout input fence 73.5%, resolve fence 67.0%, merge fence 66.0%, bank 1 fence 65.3%, seam fence 66.0%, centre column 78.5%, west band inner end 82.0%, east band inner end 70.9%, north-west channel 65.3% (`scripts/check_floorplan.tcl`) | R16, R26 |
+| Global-route overflow | 0 | 41 in the congestion map after the third route (36 gcells) | R26 |
+| Detailed route | no markers | signoff's router check passes; 0 markers after the detailed route's 17 passes (51 min 50 s at 14 threads); the ECO's rounds routed clean after 8 and 5 passes | R26 |
+| Antennas | none | pass, 0 violations (45 diodes in the route stage, 4 and 2 in the ECO's rounds) | R26 |
+| Slew, capacitance and fanout | within Liberty and SDC limits | 10 slew and 7 capacitance pins over at the slow corner (R25r: 36 and 9); every port buffered | R26 |
+| Static IR drop | <= 2% per rail | passes, 0.103% (feed points of an assumed chip grid) | R26 |
+| DRC, LVS | clean | the kit's DRC deck clean, LVS clean | R26 |
+| Power, workload | recorded | 29.98 mW | R26 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 control | R26 |
+| Coverage | 90% lines and branches | 99.68% lines, 99.22% branches | R26 |
+| Gate simulation, IHP netlists | all runs pass | 24 of 24 (synthesized and final netlists) | R26 |
+| Equivalence, RTL against final netlist | proved | passes (6 of 6 items); R19: 164 of 164 outputs and 4,739 of 4,739 registers proved equal | R26, R19 sign-off |
+| Scan shift, every chain of the final netlist | passes | 9 chains (581 and 582 flops, 86 on `clk_cfg`), pass; the broken copies are rejected | R26, `tests/scan` |
+| Four-state run of the final netlist | no control output unknown after reset | pass | R26, `tests/xprop` |
 | sky130 reference netlist through the bench | passes | all twelve runs pass from three random starts and all ones | sky130 sign-off (R08) |
 
 ## Closed and open
 
-Changed since R24, each from a cause that R24's or R25's run named (`runs/r25-release.rst`; the changes up to R24, among them the Metal4 and Metal5 estimates from R22's extraction and the diodes in their gates' fences, are in `runs/r24-release.rst`):
+R26 ran the flow of R25f unchanged from a clean clone and gave its figures to the last digit; the changes up to it are in `runs/r25-release.rst` and the records before. Changed since R26, each from a cause found on R25's and R26's layout and tried on a copy of R25's route-stage layout first (`runs/r26-release.rst`):
 
-* The ECO upsizes to `sg13g2_buf_16` the drivers of clock tree nets routed over twice their half perimeter round the macro rows, before it measures and retunes the macro leads (`flow/eco.tcl`). In R25f the latest register came from 2.883 to 2.639 ns, the leads into 0.360 to 0.470 ns, and the project's clock check passes.
-* The ECO runs in two rounds, the second on the first's repaired and extracted layout, and writes each outcome to a `.status` file (`Makefile`); round 2 took hold from -0.263 to +0.020 ns at fast in R25f. `ECO_ROUNDS=1` and `ECO_ROUNDS=0` stop after round 1 or before the ECO.
-* Hot spots: the ECO's routing ended on markers, every time, where pin access is tightest (the union queue's packed rows, and the west band's inner end at 82% density). The places where a router left its last markers are listed (`flow/eco_hot_spots.txt`, with the detailed route's own last markers and, on a retry, the failed attempt's), and the repair's changes on every net within 30 um of them are undone before routing (resized back, new buffers taken out). With this the ECO routed clean in both rounds of R25f. Do-not-touch nets stopped the resizer instead (RSZ-3006, ODB-0372), and a repair that stops now passes the routed database on.
-* The crossing bound's path in `shift` is timed in `func` too, at the same figure, and the ECO repairs it there.
+* Port register leaves (4149e2d, `flow/eco.tcl`): a leaf buffer that clocks a port register more than 0.4 ns after the mean register arrival moves onto a tree net within 150 um whose registers arrive within 0.35 ns of it. The two late resolver output registers hung on a tree net whose driver the tree builder had put 250 um above them; in the trial their leaves moved onto the next tree net and the latest port register came from 2.563 to 2.332 ns.
+* Hot-spot reach (15b6361, `flow/eco.tcl`): the ECO undoes its changes on nets with a pin within 10 um of a hot spot, in place of 30 um. The worst path's cells lie 100 um and more from every hot spot, and their nets were held only through far loads of the same fanout buffers. In the trial the undo held 506 nets in place of 1,619, the round routed clean and setup extracted at -0.913 ns against -1.427 ns.
+
+R26c ran both changes on a copy of R26's clone from its route stage (15b6361). Its ECO round 1 held 506 nets, routed clean and extracted at -0.913 ns of setup (R26: -1.427 ns), with the two leaves moved; its figures are in `runs/r26-release.rst`.
 
 Open, with the figures above:
 
-* Setup in `func` (-1.431 ns): the worst paths, from the comparator's second stage into the union queue's filter, run through the hot spots. The ECO's sizer reached +0.022 ns on its estimates, and undoing its changes on the hot spots' nets took that back to -1.43 ns. The cause is the density there: the west band's inner end holds 82.0% after the tree and repair, against 65%, and the packed rows leave no pin access for a net routed again.
-* Port skew at the slow corner (0.568 ns, 2 port registers, the worst `u_resolve.m_axis_blob_tdata[48]_reg`): the register tree's branch to the resolver runs through ten tree nets routed 3.0 to 4.5 times their half perimeter round the macro rows. The ECO's upsizing took 0.22 ns off; a tree whose branches follow the channels is not yet written.
-* Slew and capacitance at 10 and 7 pins at slow, among them seam bank 1's data inputs at every corner.
-* Density: nine regions over 65% after the tree and repair, up to 82.0% at the west band's inner end and 78.5% in the centre column.
+* Setup in `func` (-1.431 ns in R26): the worst paths run from the comparator's second stage through the union queue's filter cells in the west band's inner end to the queue's mask registers in the centre column, 330 to 550 um, on fanout buffers of the smallest size that global-route repair left on loads of 0.18 to 0.23 pF. Routed, the path's loads came out 1.07 to 1.36 times their global-route estimate (R25), and setup moves from -0.37 ns to -1.75 ns; at 1.15 times every layer's capacitance the same database reads -1.16 ns. The ECO's sizer reaches +0.022 ns on the routed layout; what it may not change near the router's hot spots, where pin access is tightest at 82% density, it gives back.
+* Port skew at the slow corner (0.568 ns in R26, 2 port registers, the worst `u_resolve.m_axis_blob_tdata[48]_reg`): their leaf buffers hang on a tree net driven from 250 um above them; the ECO's leaf move answers it from 4149e2d.
+* Slew and capacitance at 10 and 7 pins at slow in R26: two long-wire buffers of global-route repair (`wire13516`, `wire13533`, `sg13g2_buf_1`) drive nets routed 2.04 and 2.06 mm, which the resizer's own estimate takes for much shorter, and seam bank 1's data inputs at every corner.
+* Density: nine regions over 65% after the tree and repair, up to 82.0% at the west band's inner end and 78.5% in the centre column. The final layout's 686,681 um2 of cells fill 66.9% of the core less macros, so no placement can hold every region under 65% at this cell area.
+* Two runs of the same files have given one of two layouts from the global route on (R24 and R27 against R25 and R26); the cause is not found.
 
 ## Release 1.0
 
-Release 1.0 is R25f at commit 56df8b7, and it is **not signed off**. R25 ran `make signoff` from a clean clone to its route stage with the fast-forwards named in its record, and R25f ran `make signoff` at 56df8b7 in a copy of that clone from there to the end (two ECO rounds, the views, the sign-off command on both configurations and the project's own scripts); every figure in the targets table marked R25, R25r or R25f was checked against those runs. Signoff's verdict was SIGNOFF FAIL: on setup and port skew, which are listed, and on the pending row for hold that R25r had needed and R25f no longer does, since removed. With the release commit's pending rows, a full `signoff run signoff/hosta_sst.toml` on R25f's files (07:57 to 08:16) gave SIGNOFF OPEN: 27 checks passed, and slack, clocks and electrical failed only on listed items. That is not signed off, and `signoff run --release` was not run. The misses, each with its best figure and cause, are those under "Open" above and in `signoff/pending`.
+Release 1.0 is R26 at commit baf1a9b, and it is **not signed off**. R26 ran `make signoff` once in a clean clone with an empty `build/` (08:30 to 10:34): every level to GDS, both ECO rounds, the views, the sign-off command on both configurations and the project's own scripts. Every figure in the targets table marked R26 was checked against that run. Signoff gave SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical failed only on items listed in `signoff/pending`; the sky130 configuration gave SIGNOFF PARTIAL, open only on its listed gatesim row; the project's own scripts passed (11 of 11). That is not signed off, and `signoff run --release` was not run. The misses, each with its best figure and cause, are those under "Open" above and in `signoff/pending`.
 
 ## Layout of the repository
 
