@@ -93,10 +93,21 @@ R26c ran ``make signoff`` at 15b6361 in a copy of R26's clone (12:07), so that t
      - -1.197 ns
    * - round 1 router markers
      - 3,644 after pass 0, 0 after pass 7
-     - 5,868 after pass 0, 27 after passes 7 and 8, 0 after pass 9 (41 min at 14 threads)
+     - 5,868 after pass 0, 27 after passes 7 and 8, 0 after pass 9 (36 min 47 s at 14 threads)
    * - round 1 extracted
      - -1.427 ns, hold -0.263 ns, 13 slew and 6 capacitance pins
      - -0.913 ns, hold -0.263 ns, 13 slew and 7 capacitance pins
    * - round 2 setup after the undo (estimates)
      - -1.427 ns
      - -0.929 ns
+   * - round 2 router markers
+     - 1,819 after pass 0, 0 after pass 4
+     - 2,214 after pass 0, 84 after passes 5 and 6, 0 after pass 11; antenna round 42, 2, 3 and 0
+   * - round 2 extracted (the ECO's own figures, slow corner, 5% derates)
+     - -1.431 ns, hold +0.020 ns, 10 slew, 7 capacitance, 0 fanout pins
+     - -0.924 ns, hold +0.020 ns, 8 slew, 7 capacitance, 1 fanout pin; 1 antenna violation left
+   * - latest port register, own measure (hold-path capture delay at slow over the mean of every ``clk_core`` register)
+     - 2.558 ns, 0.622 ns over a mean of 1.936 ns (sign-off: 0.568 ns)
+     - 2.333 ns, 0.394 ns over a mean of 1.939 ns
+
+R26c was stopped at 13:48 in its final stage, before its views and sign-off, so that this record could land with the session; its figures above are the ECO's own and not sign-off's. The one antenna violation and the fanout pin that round 2 left would fail sign-off's antenna and electrical checks as they stand; the next ``make signoff`` of a clean clone is the first sign-off of the two changes.

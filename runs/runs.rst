@@ -406,3 +406,13 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - detailed route 1 after 19 passes
      - not measured
      - r26-release
+   * - R26c
+     - copy of R26's clone at its route stage, pulled to 15b6361 (``make signoff``), stopped at 13:48 in its final stage
+     - ECO round 2 (port register leaves, hot-spot reach 10 um); views and sign-off not run
+     - -0.924 func (ECO's own extraction, slow)
+     - not measured
+     - +0.020 ns (ECO's own extraction)
+     - R26's
+     - ECO rounds routed clean (0 after passes 9 and 11); 1 antenna violation left
+     - not measured
+     - r26-release

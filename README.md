@@ -69,7 +69,7 @@ R26 ran the flow of R25f unchanged from a clean clone and gave its figures to th
 * Port register leaves (4149e2d, `flow/eco.tcl`): a leaf buffer that clocks a port register more than 0.4 ns after the mean register arrival moves onto a tree net within 150 um whose registers arrive within 0.35 ns of it. The two late resolver output registers hung on a tree net whose driver the tree builder had put 250 um above them; in the trial their leaves moved onto the next tree net and the latest port register came from 2.563 to 2.332 ns.
 * Hot-spot reach (15b6361, `flow/eco.tcl`): the ECO undoes its changes on nets with a pin within 10 um of a hot spot, in place of 30 um. The worst path's cells lie 100 um and more from every hot spot, and their nets were held only through far loads of the same fanout buffers. In the trial the undo held 506 nets in place of 1,619, the round routed clean and setup extracted at -0.913 ns against -1.427 ns.
 
-R26c ran both changes on a copy of R26's clone from its route stage (15b6361). Its ECO round 1 held 506 nets, routed clean and extracted at -0.913 ns of setup (R26: -1.427 ns), with the two leaves moved; its figures are in `runs/r26-release.rst`.
+R26c ran both changes on a copy of R26's clone from its route stage (15b6361). Both its ECO rounds routed clean; after round 2 the ECO's own extraction read -0.924 ns of setup (R26: -1.431 ns), +0.020 ns of hold, 8 slew, 7 capacitance and 1 fanout pin and 1 antenna violation, and the latest port register 0.394 ns after the mean register arrival by the project's own measure (R26: 0.622 ns, which sign-off read as 0.568 ns). R26c was stopped before its views and sign-off, so none of this is signed off; its figures are in `runs/r26-release.rst`.
 
 Open, with the figures above:
 
