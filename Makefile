@@ -167,7 +167,7 @@ route: $(RUN)/7_route.odb
 # Sizing, buffering and hold repair on extracted parasitics, with the
 # changed nets routed again. The stage copies the database when nothing is
 # left to repair.
-ECO_INPUTS = flow/eco.tcl flow/eco_hot_spots.txt flow/clock_slew.tcl flow/diodes.tcl flow/port_buffers.tcl flow/reroute.tcl flow/extract.tcl flow/macro_lead.tcl flow/fences.tcl flow/buffer_chains.tcl flow/scan_free.tcl $(FUNC_SDC) $(COMMON) $(RUN)/7_route.odb
+ECO_INPUTS = flow/eco.tcl flow/long_nets.tcl flow/eco_hot_spots.txt flow/clock_slew.tcl flow/diodes.tcl flow/port_buffers.tcl flow/reroute.tcl flow/extract.tcl flow/macro_lead.tcl flow/fences.tcl flow/buffer_chains.tcl flow/scan_free.tcl $(FUNC_SDC) $(COMMON) $(RUN)/7_route.odb
 # An ECO round that ends on router markers is tried once more from its
 # input, with the places of those markers left alone (flow/eco.tcl, PIN-ACCESS
 # HOT SPOTS). $(1): round, $(2): the round's database name.

@@ -44,6 +44,7 @@ source flow/fences.tcl
 source flow/buffer_chains.tcl
 source flow/reroute.tcl
 source flow/diodes.tcl
+source flow/long_nets.tcl
 set block [ord::get_db_block]
 set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 # Registers keep their size in the ECO. With every unchanged cell locked,
@@ -599,7 +600,9 @@ if {$needed} {
   # -0.913 ns against -1.427 ns with 30 um, with hold, slew and capacitance
   # as before (trials with this script on a copy of that layout).
   set hot_boxes {}
-  set grow [ord::microns_to_dbu 10.0]
+  # ECO_HOT_REACH sets the reach in um for a trial on a copy of a layout.
+  set hot_reach [expr {[info exists ::env(ECO_HOT_REACH)] ? $::env(ECO_HOT_REACH) : 10.0}]
+  set grow [ord::microns_to_dbu $hot_reach]
   proc hot_spot_markers {report grow} {
     set boxes {}
     set channel [open $report]
@@ -653,7 +656,7 @@ if {$needed} {
       }
     }
   }
-  puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets with a pin within 10 um of them"
+  puts "ECO hot spots: [llength $hot_boxes], [dict size $hot_nets] nets with a pin within $hot_reach um of them"
   # The repair runs freely, and its changes on the hot spots' nets are
   # undone after it. Do-not-touch nets and cells stopped the resizer on
   # R25e's layout: repair_design on RSZ-3006 (a buffer for the scan enable
@@ -727,6 +730,17 @@ if {$needed} {
   set changed [changed_hot_nets]
   puts "ECO hot spots: $changed_first of their nets changed by the repair; $resized_back cells resized back and $buffers_out new buffers taken out; [llength $changed] nets still changed ([lrange $changed 0 9])"
   eco_figures "after the undo, on estimates for the new nets"
+
+  # LONG NETS (flow/long_nets.tcl)
+  # Nets over their slew or capacitance limit on the extracted wires that
+  # the repair left, each split by a buffer kept 20 um beyond the hot
+  # spots' reach.
+  set long_buffers [split_long_nets $hot_nets $before $hot_boxes 20.0]
+  puts "ECO long nets: [llength $long_buffers] split"
+  if {[llength $long_buffers] > 0} {
+    load_new_nets
+    eco_figures "after the long-net split, on estimates for the new nets"
+  }
 
   # New and resized cells. A cell that legalization moves changes its nets'
   # pins, so those nets are routed again below.
@@ -855,7 +869,9 @@ if {$needed} {
   # GUIDES FOR THE NETS ROUTED AGAIN (flow/reroute.tcl)
   lassign [reroute_nets $touched] pin_guided box_guided
   puts "ECO guides: $pin_guided touched nets keep theirs with one more at each pin, $box_guided new nets get the box of their pins"
-  set_thread_count 14
+  # ECO_THREADS sets the router's thread count for a trial beside another
+  # run; the stage pins 14.
+  set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]
   # The router's passes are bounded. On R19's layout the ECO's router, run
   # to its default of 64 passes, counted 13,070, 2,849, 2,525, 950, 591,
   # 418, 281, 143, 125, 103, 87 and 79 markers after passes 0 to 11 at 4 to
