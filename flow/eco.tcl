@@ -619,14 +619,16 @@ if {$needed} {
     return $boxes
   }
   lappend hot_boxes {*}[hot_spot_markers $run_dir/7_1_droute_drc.rpt $grow]
-  set channel [open flow/eco_hot_spots.txt]
+  # ECO_HOT_LIST names another list for a trial on a copy of a layout.
+  set hot_list [expr {[info exists ::env(ECO_HOT_LIST)] ? $::env(ECO_HOT_LIST) : "flow/eco_hot_spots.txt"}]
+  set channel [open $hot_list]
   foreach line [split [read $channel] \n] {
     if {[regexp {^\s*(#.*)?$} $line]} {
       continue
     }
     if {![regexp {^\s*([0-9.]+)\s+([0-9.]+)\s} $line -> x y]} {
       close $channel
-      error "unread line in flow/eco_hot_spots.txt: $line"
+      error "unread line in $hot_list: $line"
     }
     lappend hot_boxes [list [expr {[ord::microns_to_dbu $x] - $grow}] [expr {[ord::microns_to_dbu $y] - $grow}] \
       [expr {[ord::microns_to_dbu $x] + $grow}] [expr {[ord::microns_to_dbu $y] + $grow}]]

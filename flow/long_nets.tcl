@@ -9,13 +9,21 @@
 # split_long_nets reads the violators on the extracted wires and gives each
 # such net an sg13g2_buf_8 that drives its far loads (those farther from the
 # driver than half the farthest load), placed on the line from the driver
-# to the middle of the far loads, halfway if it can. A trial of this step
-# on R26c's round-1 layout left 1 slew and 1 capacitance pin, but three of
-# its buffers landed 10 to 70 um from the west band's hot spot and the
-# router left 21 markers there (runs/r29-release.rst). So a place within
-# `reach` of a hot spot, or inside a macro's halo, is not taken: the step
-# tries points 0.4, 0.6, 0.3, 0.7, 0.25 and 0.75 of the way, and leaves a
-# net whose every point is taken, which it reports.
+# to the middle of the far loads. A trial of this step on R26c's round-1
+# layout, with the buffer halfway, left 1 slew and 1 capacitance pin, but
+# three of its buffers landed 10 to 70 um from the west band's hot spot and
+# the router left 21 markers there (runs/r29-release.rst). So a place within
+# `reach` of a hot spot, or inside a macro's halo, is not taken.
+# In R30f, with the buffer halfway and the hot spots avoided, the buffer of
+# the seam capture register capture1[119] stood 100 um off its old route in
+# the channel below seam bank 1, and the router ran its new net over the
+# macro on Metal4 (18 shorts with the macro and its supply pins). The
+# buffer now stands 15 um from the driver, toward its far loads, and
+# drives the long wire itself: a buf_8 drives the 0.46 pF of R29's longest
+# such net well inside its limits. Points 30, 45 and 60 um from the driver
+# are tried where one is taken, never beyond halfway, then points 15 and 30
+# um from the driver along each axis; a net whose every point is taken is
+# left and reported.
 #
 # Both halves of a split net are routed again over the old net's guides,
 # so a net whose guides cross a hot spot is left too.
@@ -149,12 +157,30 @@ proc split_long_nets {skip before hot_boxes reach_um} {
     set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
     set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
     set place ""
-    foreach t {0.5 0.4 0.6 0.3 0.7 0.25 0.75} {
+    set span [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+    foreach distance {15.0 30.0 45.0 60.0} {
+      set t [expr {$span > 0 ? min(0.5, $distance / $span) : 0.0}]
       set x [expr {int($dx + $t * ($cx - $dx))}]
       set y [expr {int($dy + $t * ($cy - $dy))}]
       if {[long_net_point_free $x $y $reach $hot_boxes $macro_boxes]} {
         set place [list $x $y $t]
         break
+      }
+    }
+    # Beside a macro the line runs into its halo: points 15 and 30 um from
+    # the driver along each axis are tried next.
+    foreach distance {15.0 30.0} {
+      if {$place ne ""} {
+        break
+      }
+      set step [ord::microns_to_dbu $distance]
+      foreach {ox oy} [list $step 0 -$step 0 0 $step 0 -$step] {
+        set x [expr {$dx + $ox}]
+        set y [expr {$dy + $oy}]
+        if {[long_net_point_free $x $y $reach $hot_boxes $macro_boxes]} {
+          set place [list $x $y 0.0]
+          break
+        }
       }
     }
     if {$place eq ""} {
