@@ -189,11 +189,14 @@ proc split_long_nets {skip before hot_boxes reach_um} {
       continue
     }
     lassign $place x y t
+    # The buffer and its net take different names: a Verilog netlist may
+    # not declare an instance and a net of one name (with one name for both,
+    # T1r1's final netlist did not compile for gate simulation).
     set number 0
-    while {[$block findInst "eco_long_net_$number"] ne "NULL"} {
+    while {[$block findInst "eco_long_buf_$number"] ne "NULL" || [$block findNet "eco_long_net_$number"] ne "NULL"} {
       incr number
     }
-    set buffer [odb::dbInst_create $block $master "eco_long_net_$number"]
+    set buffer [odb::dbInst_create $block $master "eco_long_buf_$number"]
     set out [odb::dbNet_create $block "eco_long_net_$number"]
     $out setSigType SIGNAL
     [$buffer findITerm A] connect $net
