@@ -436,3 +436,73 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - detailed route 0 after 17 passes (65 min); ECO rounds routed clean (0 after passes 9 and 11, three antenna rounds in round 2); router check passes; kit deck clean; LVS clean; antennas pass
      - 687,043 (sign-off)
      - r29-release
+   * - R30
+     - d7cf89d, clean clone (``make signoff``, 19:35), stopped at 21:28 after its route stage
+     - route stage; its layout served the ECO trials R30f, T5, T0 and T1
+     - -3.574 before the first global-route repair, -0.569 after the third route; -1.913 func on the route stage's extraction
+     - -9.084 global route
+     - +0.059 ns (route stage's extraction)
+     - 34 gcells after the third route
+     - detailed route 1 after its last pass, 0 after one marker round; 40 diodes, 0 antenna violations
+     - not measured
+     - r30-r31
+   * - R30f
+     - R30's clone pulled to 8e42c70 (``make signoff``, ECO at 5 router threads), stopped at 22:11 in ECO round 1
+     - ECO round 1's router
+     - -1.164 after the hot-spot undo (estimates)
+     - not recorded
+     - +0.051 ns (estimates)
+     - as R30
+     - 18 markers after the ECO's 12 passes, all on the halfway long-net buffer's net over seam bank 1
+     - not measured
+     - r30-r31
+   * - T5
+     - copy of R30 at 8e42c70, hot-spot reach 5 um, stopped at 21:48
+     - ECO round 1, after the undo
+     - -1.164 after the undo (estimates)
+     - not recorded
+     - not measured
+     - as R30
+     - not run
+     - not measured
+     - r30-r31
+   * - T0
+     - copy of R30 at 8e42c70, no listed hot spot, stopped at 23:00
+     - ECO round 1's marker round
+     - -0.219 after the undo (estimates)
+     - not recorded
+     - not measured
+     - as R30
+     - 58 markers after the ECO's 12 passes, 41 of them at the west band's listed hot spots
+     - not measured
+     - r30-r31
+   * - T1
+     - copy of R30 at 8f0e5fd (``make eco``, ECO at 4 router threads), stopped at 00:13 in round 2's router
+     - ECO round 1 (repaired), round 2's router
+     - -1.263 func on round 1's extraction
+     - not recorded
+     - +0.049 ns (round 1's extraction)
+     - as R30
+     - ECO round 1: 0 markers after its bounded router, one antenna round of 5 diodes, 0 markers
+     - not measured
+     - r30-r31
+   * - T1r1
+     - copy of T1 after round 1 (``make signoff ECO_ROUNDS=1``, 23:53 to 00:14)
+     - sign-off of ECO round 1's layout; SIGNOFF FAIL (19 passed), on the long-net buffers' names
+     - -1.263 func, +0.756 shift (sign-off; 6 nets unannotated)
+     - -62.57 endpoint TNS, func (sign-off)
+     - +0.049 ns fast (sign-off)
+     - as R30
+     - router check, antennas, kit deck and LVS pass
+     - not measured
+     - r30-r31
+   * - R31
+     - 8e42c70, clean clone (``make signoff``, 21:29), pulled to 8f0e5fd at 23:13 before its ECO (the stages before the ECO read no file that 8f0e5fd changed)
+     - ECO round 1's marker round at 8f0e5fd; stopped at 00:13 for the long-net naming fault
+     - -3.578 before the first global-route repair, -0.372 after the third route; -1.745 func on the route stage's extraction
+     - -3.957 global route
+     - -0.225 ns (route stage's extraction)
+     - 36 gcells after the third route
+     - detailed route 0 after its last pass; 45 diodes, 0 antenna violations; ECO round 1: 10 markers after 12 passes
+     - not measured
+     - r30-r31

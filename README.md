@@ -75,7 +75,13 @@ Open, with the figures above:
 * Setup in `func` (-0.924 ns in R29, 55 endpoints): the worst paths run from the comparator's second stage and the union queue's count registers through the queue's filter cells in the west band's inner end to its mask registers and clock-gate enables in the centre column, 330 to 550 um, on fanout buffers of the smallest size that global-route repair left on loads of 0.18 to 0.23 pF. Routed, the path's loads came out 1.07 to 1.36 times their global-route estimate (R25), and setup moves from -0.37 ns to -1.75 ns on the route-stage layout. The ECO's sizer reaches +0.026 ns on its estimates; undoing its changes on the nets that reach within 10 um of the router's hot spots, where pin access is tightest at 82% density, gives back -0.929 ns.
 * Slew and capacitance at 8 and 7 pins at slow in R29: a long-wire buffer of global-route repair (`wire13533`, `sg13g2_buf_1`) drives a net routed 2.06 mm, which the resizer's own estimate takes for much shorter; four seam capture registers and two fanout buffers drive 302 to 374 fF; seam bank 1's data inputs `A_DIN[46]` and `A_DIN[50]` miss at every corner. A trial that split each such net by a buffer halfway to its far loads left 1 slew and 1 capacitance pin, but three of its buffers landed in the west band's hot spot and the router left 21 markers there (`runs/r29-release.rst`); it was not adopted.
 * Density: nine regions over 65% after the tree and repair, up to 82.1% at the west band's inner end and 78.6% in the centre column. The final layout's 687,043 um2 of cells fill 66.9% of the core less macros, so no placement can hold every region under 65% at this cell area.
-* Two runs of the same files have given one of two layouts from the global route on (R24 and R27 against R25, R26 and R29); the cause is not found.
+* Two runs of the same files have given one of two layouts from the global route on (R24, R27 and R30 against R25, R26, R29 and R31); R30 and R31 ran on one machine, 54 minutes apart, and parted at the first global route, so the machine is not the cause. The cause is not found.
+
+After R29 (`runs/r30-r31.rst`):
+
+* Long-net split (8e42c70, 8f0e5fd, `flow/long_nets.tcl`): after the hot-spot undo, the ECO gives each net that is over its slew or capacitance limit on the extracted wires an `sg13g2_buf_8` 15 um from its driver that drives its far loads; it keeps 20 um beyond the hot spots' reach and leaves nets whose guides cross a hot spot. The first form put the buffer halfway to the far loads, and in R30f one such net was routed over seam bank 1 on Metal4. On R30's layout (T1, round 1) it split six nets and routed clean, and round 1's extraction read 0 slew and 1 capacitance pin at slow, against 29 and 9 before the ECO. The sign-off of that layout (T1r1) found a fault of the step: each buffer and its net had one name, which a Verilog netlist cannot hold, so gate simulation, equivalence, power and IR could not read the final netlist; a5262c6 renames the buffers, and T1b repeats the run with it. With the 6 new nets unannotated, T1r1 read 3 slew and 2 capacitance pins at slow (all on long-wire buffers that round 1's own repair had added) and hold +0.049 ns.
+* Setup cause on R30's routed layout: the cells of the worst paths stand at the listed hot spots of the west band's inner end (`u_union_queue.g11144`, a `sg13g2_nand2_1` on a 280 um net, 2.5 um from one; `counted_count[0]` and the first cells of the clock-gate enable within 10 um of another). A reach of 5 um gave back as much as 10 um (T5), and without the list the router left 41 markers at those places (T0). The next step is a placement that keeps the union queue's filter and count registers out of the packed inner end; it was not tried.
+* R31 (a clean clone of 8e42c70, pulled to 8f0e5fd before its ECO) ran its route stage as R29's to the digit and was stopped in its first ECO round, since its long-net buffers carried the naming fault; it gives no release figures. Release 1.0 stays R29's, and the ECO of the current commit has not yet been signed off in a clean run.
 
 ## Release 1.0
 
@@ -112,6 +118,7 @@ The project needs the installed `signoff` command (the project's sign-off), Yosy
 | `make views` | GDS, DEF, netlists with and without supplies, LEF, SPEF per corner, SDC by mode and one Liberty view per corner in `build/hosta_sst/final/`, and the sky130 reference netlist |
 | `make compare-models` | a few arcs of each Liberty view against the routed block's own timing |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both configurations, and the project's own scripts with their bad inputs (`scripts/signoff.sh`); `ECO_ROUNDS=1` writes the views after ECO round 1, `ECO_ROUNDS=0` from the route stage's layout |
+| `make eco ECO_HOT_REACH=5 ECO_HOT_LIST=FILE ECO_THREADS=4` | the ECO for a trial on a copy of a layout, with another hot-spot reach in um, another hot-spot list or another router thread count; release runs leave all three unset (10 um, `flow/eco_hot_spots.txt`, 14 threads); the stage's stamp holds its files and not these settings, so remove `build/hosta_sst/7_eco*` first |
 | `tests/scan/run.sh NETLIST DIR` | the scan shift simulation through every chain of a netlist |
 | `tests/xprop/run.sh NETLIST DIR` | the four-state Icarus run of an IHP netlist |
 
