@@ -13,10 +13,10 @@ The trials ran on copies of R30's clone. Each took R30's route-stage database (`
 * T0: 8e42c70 with no listed hot spots (``ECO_HOT_LIST``, an empty list), 4 threads (21:49 to 23:00, stopped after its marker round began).
 * T1: 8f0e5fd, the long-net buffer beside its driver, 4 threads: ``make eco`` from 22:11; stopped at 00:13 in round 2's router.
 * T1r1: a copy of T1 after its round 1, ``make signoff ECO_ROUNDS=1`` (23:53 to 00:14): the views and the sign-off of round 1's layout.
-* T1b: a copy of R30's clone pulled to a5262c6 (the long-net buffers renamed, after T1r1), ``make signoff ECO_ROUNDS=1`` with the stage's 14 router threads, from 00:13.
+* T1b: a copy of R30's clone pulled to a5262c6 (the long-net buffers renamed, after T1r1), ``make signoff ECO_ROUNDS=1`` with the stage's 14 router threads, 00:13 to 01:06.
 
-.. image:: t1r1-routed.png
-   :alt: T1r1's routed layout: R30's route stage with ECO round 1 of 8f0e5fd
+.. image:: t1b-routed.png
+   :alt: T1b's routed layout: R30's route stage with ECO round 1 of a5262c6
 
 R30: two outcomes of the same files, on a new machine
 -----------------------------------------------------
@@ -106,7 +106,37 @@ Round 2 of T1 started from round 1's extraction at 3 slew and 2 capacitance pins
 T1b
 ---
 
-T1b was still running when this record was written: its ECO round 1 at a5262c6 split the same six nets as T1's, and its router was at 72 markers after pass 4 at 00:30.
+T1b's ECO round 1 at a5262c6, with 14 router threads, gave T1's figures: the same six nets split, 0 markers after the bounded router, one antenna round of 5 diodes, and on its extraction setup -1.263 ns, hold +0.049 ns, 0 slew, 1 capacitance and 1 fanout pin. Its sign-off (``signoff run signoff/hosta_sst.toml -j 12 --record``, 00:45 to 01:01) gave SIGNOFF OPEN: 27 checks passed, and slack and electrical failed only on listed items; frozen, rebuilt, levels, faults and record not applicable. The sky130 configuration gave SIGNOFF PARTIAL, open on its gatesim ``tool:`` row. The project's own scripts passed, 11 of 11 (scan, four-state, clock and floorplan checks with their bad inputs and the timing model comparison; the floorplan check with its 9 listed density misses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T1b (R30's layout, ECO round 1 of a5262c6)
+     - R29 (release 1.0, R29's layout, two ECO rounds of bb9f663)
+   * - setup, func, slow
+     - -1.263 ns, 218 of 10,798 endpoints (62.57 ns in all), ``u_compare.new_labels[39]`` to ``u_union_queue.held_mask[14]``
+     - -0.924 ns, 55 endpoints
+   * - setup, shift, slow
+     - +0.756 ns
+     - +0.921 ns
+   * - hold, fast
+     - +0.049 ns
+     - +0.020 ns
+   * - slew, slow / typical / fast
+     - 4 / 1 / 1 pins: seam bank 0's ``A_DIN[50]`` at 0.785 ns against 0.595 ns at slow (its net was split, and the buffer beside the driver still drives the long wire to the macro pin), ``u_seam_buffer.g944/A0`` 2.578 ns against 2.507 ns
+     - 8 / 2 / 2 pins
+   * - capacitance, slow / typical / fast
+     - 2 / 1 / 1 pins: ``wire13628/X`` 401.2 fF, ``wire13616/X`` 304.6 fF, long-wire buffers that round 1's own repair added
+     - 7 / 3 / 1 pins
+   * - power, IR drop
+     - 29.93 mW, 0.103%
+     - 29.95 mW, 0.103%
+   * - clocks, antennas, routing, kit deck, LVS, gate simulation, equivalence
+     - pass
+     - pass
+
+The layouts differ (R24's outcome against R29's), and T1b ran one ECO round, so the two columns are not one change apart. A clean run of a5262c6 with both rounds has not been made.
 
 R31
 ---
@@ -118,5 +148,5 @@ Its ECO round 1 at 8f0e5fd (from 23:13): sizer +0.022 ns on its estimates, -1.19
 Where things stand
 ------------------
 
-* The long-net split of 8f0e5fd clears the slew misses and all but one capacitance miss in round 1 on R30's layout and routes clean. Its sign-off figures are T1's above; R31 is its first clean-clone run.
+* The long-net split (8f0e5fd, a5262c6) routes clean on R30's layout. After one ECO round sign-off reads 4 slew and 2 capacitance pins at slow (T1b): a macro input whose split net still misses, and two long-wire buffers that the round's own repair added. R31, its first clean-clone run, was stopped for the naming fault; a clean run of a5262c6 with both rounds is the next release run.
 * Setup in ``func``: the worst paths' own cells stand at the west band's hot spots, where the router cannot route a changed net again (T0). A smaller reach does not help (T5), and without the list the router fails there (T0). The fix lies before the route: a placement that keeps the union queue's filter and count registers out of the packed inner end, or fewer cells there. Not tried in this run.

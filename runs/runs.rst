@@ -506,3 +506,13 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - detailed route 0 after its last pass; 45 diodes, 0 antenna violations; ECO round 1: 10 markers after 12 passes
      - not measured
      - r30-r31
+   * - T1b
+     - copy of R30 at a5262c6 (``make signoff ECO_ROUNDS=1``, 00:13 to 01:06)
+     - sign-off of ECO round 1's layout; SIGNOFF OPEN (27 passed; slack, electrical open on listed items)
+     - -1.263 func, +0.756 shift (sign-off)
+     - -62.57 endpoint TNS, func (sign-off)
+     - +0.049 ns fast (sign-off)
+     - as R30
+     - ECO round 1: 0 markers after its bounded router, one antenna round of 5 diodes; router check, antennas, kit deck and LVS pass
+     - not measured
+     - r30-r31

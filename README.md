@@ -79,7 +79,7 @@ Open, with the figures above:
 
 After R29 (`runs/r30-r31.rst`):
 
-* Long-net split (8e42c70, 8f0e5fd, `flow/long_nets.tcl`): after the hot-spot undo, the ECO gives each net that is over its slew or capacitance limit on the extracted wires an `sg13g2_buf_8` 15 um from its driver that drives its far loads; it keeps 20 um beyond the hot spots' reach and leaves nets whose guides cross a hot spot. The first form put the buffer halfway to the far loads, and in R30f one such net was routed over seam bank 1 on Metal4. On R30's layout (T1, round 1) it split six nets and routed clean, and round 1's extraction read 0 slew and 1 capacitance pin at slow, against 29 and 9 before the ECO. The sign-off of that layout (T1r1) found a fault of the step: each buffer and its net had one name, which a Verilog netlist cannot hold, so gate simulation, equivalence, power and IR could not read the final netlist; a5262c6 renames the buffers, and T1b repeats the run with it. With the 6 new nets unannotated, T1r1 read 3 slew and 2 capacitance pins at slow (all on long-wire buffers that round 1's own repair had added) and hold +0.049 ns.
+* Long-net split (8e42c70, 8f0e5fd, `flow/long_nets.tcl`): after the hot-spot undo, the ECO gives each net that is over its slew or capacitance limit on the extracted wires an `sg13g2_buf_8` 15 um from its driver that drives its far loads; it keeps 20 um beyond the hot spots' reach and leaves nets whose guides cross a hot spot. The first form put the buffer halfway to the far loads, and in R30f one such net was routed over seam bank 1 on Metal4. On R30's layout (T1, round 1) it split six nets and routed clean, and round 1's extraction read 0 slew and 1 capacitance pin at slow, against 29 and 9 before the ECO. The sign-off of that layout (T1r1) found a fault of the step: each buffer and its net had one name, which a Verilog netlist cannot hold, so gate simulation, equivalence, power and IR could not read the final netlist; a5262c6 renames the buffers. T1b, the same layout and round at a5262c6, gave SIGNOFF OPEN (27 checks passed): setup in `func` -1.263 ns, hold +0.049 ns, 4 slew and 2 capacitance pins at slow (a seam bank input whose split net still misses, and two long-wire buffers that the round's own repair added), 1 and 1 at typical and at fast. It ran one ECO round on R24's layout outcome, so it is not one change apart from R29.
 * Setup cause on R30's routed layout: the cells of the worst paths stand at the listed hot spots of the west band's inner end (`u_union_queue.g11144`, a `sg13g2_nand2_1` on a 280 um net, 2.5 um from one; `counted_count[0]` and the first cells of the clock-gate enable within 10 um of another). A reach of 5 um gave back as much as 10 um (T5), and without the list the router left 41 markers at those places (T0). The next step is a placement that keeps the union queue's filter and count registers out of the packed inner end; it was not tried.
 * R31 (a clean clone of 8e42c70, pulled to 8f0e5fd before its ECO) ran its route stage as R29's to the digit and was stopped in its first ECO round, since its long-net buffers carried the naming fault; it gives no release figures. Release 1.0 stays R29's, and the ECO of the current commit has not yet been signed off in a clean run.
 
