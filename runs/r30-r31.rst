@@ -143,7 +143,7 @@ R31
 
 R31's route stage ran as R29's to the digit: global route -3.578, -1.014 and -0.372 ns (TNS -3.957 ns), 36 gcells with overflow; detailed route 29,222 and 16,375 markers after passes 0 and 1 and 0 after pass 10 (21:49 to 23:07, beside the trials), 45 diodes in its antenna round, 0 violations; the route stage's extraction -1.745 ns, hold -0.225 ns, 36 slew, 9 capacitance and 7 fanout pins.
 
-Its ECO round 1 at 8f0e5fd (from 23:13): sizer +0.022 ns on its estimates, -1.197 ns after the undo (506 hot-spot nets, 38 of them changed, 36 cells resized back), as in R29. The long-net step split 10 nets, which are the nets of R29's sign-off misses: ``fanout10819`` and ``fanout10933``, the seam capture registers ``capture0[113]``, ``capture0[57]``, ``capture1[23]`` and ``capture1[56]``, and the nets into seam bank 1's ``A_DIN[21]``, ``[43]``, ``[46]`` and ``[50]``; three more were left because the repair had changed them. 200 cells new or resized, 449 nets routed again; 10 markers after the bounded router, at (830, 580) um (the west band's hot spot) and (970, 540 to 570) um, and a marker round on 6 nets began. The make run was stopped there at 00:13: its long-net buffers carried the naming fault that T1r1 found, so its sign-off would have failed on it, and it could not have reached sign-off before the records were written. R31 gives no release figures.
+Its ECO round 1 at 8f0e5fd (from 23:13): sizer +0.022 ns on its estimates, -1.197 ns after the undo (506 hot-spot nets, 38 of them changed, 36 cells resized back), as in R29. The long-net step split 10 nets, which are the nets of R29's sign-off misses: ``fanout10819`` and ``fanout10933``, the seam capture registers ``capture0[113]``, ``capture0[57]``, ``capture1[23]`` and ``capture1[56]``, and the nets into seam bank 1's ``A_DIN[21]``, ``[43]``, ``[46]`` and ``[50]``; three more were left because the repair had changed them. 200 cells new or resized, 449 nets routed again; 10 markers after the bounded router, at (830, 580) um (the west band's hot spot) and (970, 540 to 570) um, and a marker round on 6 nets began. The make run was stopped there at 00:13: its long-net buffers carried the naming fault that T1r1 found, so its sign-off would have failed on it, and its second round and sign-off would have run past 01:30. R31 gives no release figures.
 
 Where things stand
 ------------------

@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Routed layout of run R29 after its two ECO rounds](runs/r29-routed.png)
 
-**Status: release 1.0 is not signed off.** Its figures come from R29 (`runs/r29-release.rst`): `make signoff` in a clean clone of commit bb9f663, every level to GDS, both ECO rounds, the views, the sign-off command and the project's own scripts, from the files of that one commit. Signoff gives SIGNOFF OPEN: it fails only on listed items, setup in `func` (-0.924 ns, 55 endpoints) and slew and capacitance (8 and 7 pins at slow); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence pass, and so do the project's own scripts, the clock and floorplan checks with the density misses listed. Every miss stands in `signoff/pending` with its figure.
+**Status: release 1.0 is not signed off.** The flow at the current commit adds the ECO's long-net split (a5262c6, `flow/long_nets.tcl`), which has been signed off only after one ECO round on R30's layout (T1b, `runs/r30-r31.rst`: SIGNOFF OPEN, setup -1.263 ns, 4 slew and 2 capacitance pins at slow); no clean run of it has reached sign-off. Release 1.0's figures come from R29 (`runs/r29-release.rst`): `make signoff` in a clean clone of commit bb9f663, every level to GDS, both ECO rounds, the views, the sign-off command and the project's own scripts, from the files of that one commit. Signoff gives SIGNOFF OPEN: it fails only on listed items, setup in `func` (-0.924 ns, 55 endpoints) and slew and capacitance (8 and 7 pins at slow); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence pass, and so do the project's own scripts, the clock and floorplan checks with the density misses listed. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze and outline
 
