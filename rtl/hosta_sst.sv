@@ -36,6 +36,7 @@ module hosta_sst #(
   // RESETS
   logic core_rst_n;
   logic cfg_rst_n;
+  logic core_cfg_rst_n;                  // rst_core_n released on clk_cfg
 
   sst_reset_sync u_core_reset (
     .clk        (clk_core),
@@ -49,6 +50,13 @@ module hosta_sst #(
     .rst_n      (rst_cfg_n),
     .scan_mode  (scan_mode),
     .sync_rst_n (cfg_rst_n)
+  );
+
+  sst_reset_sync u_core_cfg_reset (
+    .clk        (clk_cfg),
+    .rst_n      (rst_core_n),
+    .scan_mode  (scan_mode),
+    .sync_rst_n (core_cfg_rst_n)
   );
 
   // SCAN
@@ -319,6 +327,7 @@ module hosta_sst #(
   sst_cfg_port u_cfg_port (
     .clk              (clk_cfg),
     .rst_n            (cfg_rst_n),
+    .core_rst_n       (core_cfg_rst_n),
     .cfg_req          (cfg_req),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

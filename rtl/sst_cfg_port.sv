@@ -2,6 +2,7 @@
 module sst_cfg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,        // rst_core_n, released on clk
 
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -49,9 +50,16 @@ module sst_cfg_port (
     end
   end
 
+  // The core reset clears the acknowledge synchronizer as it asserts, so an
+  // acknowledge still crossing is dropped. The request stays high, and the
+  // core performs the access again after its release.
+  logic acknowledge_rst_n;
+
+  assign acknowledge_rst_n = rst_n && core_rst_n;
+
   sst_sync u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (acknowledge_rst_n),
     .d     (core_acknowledge),
     .q     (acknowledge_seen)
   );
@@ -59,7 +67,9 @@ module sst_cfg_port (
   // HANDSHAKE
   // After a reset the front end waits three cycles before it looks at the
   // acknowledge. A request that had reached the core's synchronizer is then
-  // acknowledged and closed there before the next one is raised.
+  // acknowledged and closed there before the next one is raised. In BUSY the
+  // state and core_request follow cfg_ack a cycle later, so a core reset at
+  // the edge that takes the acknowledge cannot split the handshake.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CLOSE;
@@ -82,9 +92,10 @@ module sst_cfg_port (
           end
         end
         BUSY: begin
-          if (acknowledge_seen) begin
+          if (!cfg_ack) begin
+            cfg_ack <= acknowledge_seen;
+          end else begin
             core_request <= 1'b0;
-            cfg_ack <= 1'b1;
             state <= DONE;
           end
         end
@@ -100,7 +111,7 @@ module sst_cfg_port (
 
   // READ DATA
   always_ff @(posedge clk) begin
-    if (state == BUSY && acknowledge_seen && !core_write) begin
+    if (state == BUSY && !cfg_ack && acknowledge_seen && !core_write) begin
       cfg_rdata <= core_read_data;
     end
   end

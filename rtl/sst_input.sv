@@ -353,7 +353,11 @@ module sst_input (
   logic [1:0] skid_count;
   logic       skid_room;
   logic       beats_to_come;
+  logic       resolve_made_due;
   logic       admit;
+
+  // A beat that ends a swath sets its resolve due only from the next cycle.
+  assign resolve_made_due = (seam_end && !older_empty) || close_scan || (swath_end && swath_last);
 
   assign skid_count = {1'b0, hold_valid} + {1'b0, port_valid};
   assign beats_to_come = swath_left > {8'd0, skid_count} + {10'd0, s_axis_pix_tready};
@@ -372,7 +376,7 @@ module sst_input (
       skid_room = !(hold_valid_next && port_valid_next);
     end
     case (state_next)
-      IDLE: admit = header_ready && skid_count == {1'b0, take};
+      IDLE: admit = header_ready && !resolve_made_due && skid_count == {1'b0, take};
       DISCARD: admit = 1'b1;
       default: admit = accept || beats_to_come;
     endcase

@@ -22,16 +22,49 @@ module sst_seam_buffer (
   output logic [159:0] stored_pixels    // pixel k at [16k+15:16k], column 8w-1+k
 );
 
-  // Five words cover the three cycles from a read to its FIFO entry, plus
-  // the two words that a top beat looks at.
-  localparam int FIFO_DEPTH = 5;
+  // Six words cover the three cycles from a read to its FIFO entry, the two
+  // words that a top beat looks at, and the second word that the last top
+  // beat of a row pops when the stored band is wider.
+  localparam int FIFO_DEPTH = 6;
+
+  // The first bottom-band words of a swath are also written into the FIFO,
+  // so that the next swath's first top beats need no read.
+  localparam int PRELOAD_WORDS = 4;
+
+  // PRELOAD
+  // The stored band's first words, in write order, match the new swath's
+  // read order up to the first row end at which the two widths differ.
+  // Words past the stored band are masked, so any content matches there.
+  logic       extra_word;
+  logic [8:0] last_word;
+  logic [9:0] band_index;         // word position in the bottom band's write order
+  logic       preload_write;
+  logic [2:0] stored_words;
+  logic [2:0] preload_count;
+
+  assign band_index = band_row ? {1'b0, newer_width} + {2'd0, band_word} : {2'd0, band_word};
+  assign preload_write = band_valid && band_bottom && band_index < 10'(PRELOAD_WORDS);
+
+  assign stored_words = older_width > 9'd1 ? 3'(PRELOAD_WORDS) : {older_width[1:0], 1'b0};
+
+  always_comb begin
+    if (newer_width > older_width && newer_width < {6'd0, stored_words}) begin
+      preload_count = newer_width[2:0];
+    end else if (extra_word && {1'b0, newer_width} + 10'd1 < {1'b0, older_width}
+                 && {1'b0, newer_width} + 10'd1 < {7'd0, stored_words}) begin
+      preload_count = newer_width[2:0] + 3'd1;
+    end else begin
+      preload_count = stored_words;
+    end
+  end
 
   // PREFETCH
   // Each row is read up to word W - 1, and up to word W when the stored band
   // is wider, because the last top beat of a row then compares the first
-  // pixel of word W. The first read goes out in the cycle of the header.
-  logic       extra_word;
-  logic [8:0] last_word;
+  // pixel of word W. The reads after the preloaded words start in the cycle
+  // of the header.
+  logic       first_row;
+  logic [8:0] first_word;
   logic       fetch_active;
   logic       fetch_row;
   logic [8:0] fetch_word;
@@ -49,10 +82,13 @@ module sst_seam_buffer (
   assign extra_word = older_width > newer_width;
   assign last_word = extra_word ? newer_width : newer_width - 9'd1;
 
-  assign start_active = header_accept ? older_width != 9'd0 : fetch_active;
-  assign start_row = header_accept ? 1'b0 : fetch_row;
-  assign start_word = header_accept ? 9'd0 : fetch_word;
-  assign start_reserved = header_accept ? 3'd0 : reserved;
+  assign first_row = {6'd0, preload_count} > last_word;
+  assign first_word = first_row ? {6'd0, preload_count} - last_word - 9'd1 : {6'd0, preload_count};
+
+  assign start_active = header_accept ? older_width != 9'd0 && !(first_row && first_word > last_word) : fetch_active;
+  assign start_row = header_accept ? first_row : fetch_row;
+  assign start_word = header_accept ? first_word : fetch_word;
+  assign start_reserved = header_accept ? preload_count : reserved;
 
   assign fetch_address = {start_row, 8'd0} + start_word;
   assign fetch_issue = start_active && start_reserved < 3'(FIFO_DEPTH);
@@ -169,15 +205,26 @@ module sst_seam_buffer (
     logic         entry_clk;
     logic [127:0] word;
 
+    logic entry_write;
+    logic entry_preload;
+
+    if (entry < PRELOAD_WORDS) begin : g_preload
+      assign entry_preload = preload_write && band_index[2:0] == 3'(entry);
+    end else begin : g_fetch_only
+      assign entry_preload = 1'b0;
+    end
+
+    assign entry_write = entry_preload || (capture_valid && write_pointer == 3'(entry));
+
     sst_clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture_valid && write_pointer == 3'(entry)),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= landing_word;
+      word <= entry_preload ? band_data : landing_word;
     end
 
     assign fifo_word[entry] = word;
@@ -191,9 +238,9 @@ module sst_seam_buffer (
       read_pointer <= 3'd0;
       count <= 3'd0;
     end else if (header_accept) begin
-      write_pointer <= 3'd0;
+      write_pointer <= preload_count;
       read_pointer <= 3'd0;
-      count <= 3'd0;
+      count <= preload_count;
     end else begin
       if (capture_valid) begin
         write_pointer <= write_pointer == 3'(FIFO_DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;

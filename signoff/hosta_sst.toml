@@ -99,7 +99,7 @@ reason = "read data held in clk_core from the access until the next request, tak
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk_core"
+reason = "asynchronous assertion, release through the two-flop reset synchronizers of clk_core and of clk_cfg (the latter clears the register port's acknowledge synchronizer)"
 
 [[crossing]]
 scheme = "reset"
