@@ -256,8 +256,11 @@ module sst_seam_buffer (
 
   // TOP BEAT WINDOW
   // A top beat needs its own stored word, and the next one only when the
-  // first pixel of that word lies inside the stored band.
+  // first pixel of that word lies inside the stored band. The next word's
+  // first pixel may come from the capture register in the cycle that writes
+  // it into the FIFO, which saves a cycle at a row end that pops two words.
   logic         window_ready;
+  logic         next_landing;
   logic         row_end;
   logic [127:0] head_word;
   logic [15:0]  next_pixel;
@@ -266,14 +269,15 @@ module sst_seam_buffer (
   logic         keep_current;
   logic         keep_next;
 
-  assign window_ready = count > {2'd0, keep_next};
+  assign next_landing = count == 3'd1 && capture_valid;
+  assign window_ready = count > {2'd0, keep_next} || next_landing;
   assign row_end = {1'b0, band_word} == newer_width - 9'd1;
   assign beat_valid = band_valid && !band_bottom && window_ready;
   assign band_ready = band_bottom || (window_ready && beat_ready);
   assign pop_count = beat_valid && beat_ready ? (row_end && extra_word ? 2'd2 : 2'd1) : 2'd0;
 
   assign head_word = fifo_word[read_pointer];
-  assign next_pixel = fifo_word[read_pointer_next][15:0];
+  assign next_pixel = next_landing ? landing_word[15:0] : fifo_word[read_pointer_next][15:0];
 
   always_ff @(posedge clk) begin
     if (pop_count != 2'd0) begin
