@@ -81,6 +81,8 @@ module hosta_sst #(
   logic [127:0] band_data;
   logic [8:0]   newer_width;
   logic [8:0]   older_width;
+  logic [8:0]   offered_width;
+  logic [8:0]   offered_older_width;
   logic         record_write;
   logic [8:0]   record_label;
   logic [7:0]   record_region_set;
@@ -117,6 +119,8 @@ module hosta_sst #(
     .band_data         (band_data),
     .newer_width       (newer_width),
     .older_width       (older_width),
+    .offered_width     (offered_width),
+    .offered_older_width (offered_older_width),
     .record_write      (record_write),
     .record_label      (record_label),
     .record_region_set (record_region_set),
@@ -143,6 +147,8 @@ module hosta_sst #(
     .header_accept (header_accept),
     .newer_width   (newer_width),
     .older_width   (older_width),
+    .offered_width (offered_width),
+    .offered_older_width (offered_older_width),
     .band_valid    (band_valid),
     .band_ready    (band_ready),
     .band_bottom   (band_bottom),

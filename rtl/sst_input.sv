@@ -25,6 +25,8 @@ module sst_input (
   output logic [127:0] band_data,
   output logic [8:0]   newer_width,
   output logic [8:0]   older_width,        // 0 when the older bank holds no band
+  output logic [8:0]   offered_width,      // of the header at the head, before its accept
+  output logic [8:0]   offered_older_width,
 
   output logic         record_write,
   output logic [8:0]   record_label,
@@ -146,6 +148,8 @@ module sst_input (
   logic        issue_newer;
 
   assign band_end = row && word == last_word;
+  assign offered_width = header_width[8:0];
+  assign offered_older_width = scan_open ? newer_band_width : 9'd0;
   assign swath_open = state == RECORDS || state == TOP || state == BOTTOM;
   assign compare_top = older_width != 9'd0;
 

@@ -8,6 +8,8 @@ module sst_seam_buffer (
   input  logic         header_accept,
   input  logic [8:0]   newer_width,
   input  logic [8:0]   older_width,     // 0 when the older bank holds no band
+  input  logic [8:0]   offered_width,   // the header's at the port, and the older width it would give
+  input  logic [8:0]   offered_older_width,
 
   input  logic         band_valid,
   output logic         band_ready,
@@ -31,40 +33,79 @@ module sst_seam_buffer (
   // so that the next swath's first top beats need no read.
   localparam int PRELOAD_WORDS = 4;
 
+  // SWATH GEOMETRY
+  // A new swath's geometry is worked out from the header at the port, in the
+  // cycle before header_accept, and held for the swath from then on. This
+  // keeps the width compares off the read, window and port-ready paths.
+  logic [8:0] offered_last_word;
+  logic       offered_extra_word;
+  logic [2:0] offered_stored_words;
+  logic [2:0] offered_preload;
+  logic       offered_row;
+  logic [8:0] offered_word;
+  logic [8:0] next_last_word;
+  logic       next_extra_word;
+  logic [2:0] next_preload;       // preloaded words that match the new read order
+  logic       next_row;           // first read after them
+  logic [8:0] next_word;
+  logic       next_active;
+  logic [8:0] swath_last_word;    // last word read in each row
+  logic       extra_word;         // stored band wider, so each row reads word W
+  logic [7:0] row_last_word;      // W - 1
+  logic [8:0] stored_last_word;   // stored band's W - 1
+  logic [8:0] last_word;
+
+  assign offered_extra_word = offered_older_width > offered_width;
+  assign offered_last_word = offered_extra_word ? offered_width : offered_width - 9'd1;
+
   // PRELOAD
   // The stored band's first words, in write order, match the new swath's
   // read order up to the first row end at which the two widths differ.
   // Words past the stored band are masked, so any content matches there.
-  logic       extra_word;
-  logic [8:0] last_word;
+  assign offered_stored_words = offered_older_width > 9'd1 ? 3'(PRELOAD_WORDS) : {offered_older_width[1:0], 1'b0};
+
+  always_comb begin
+    if (offered_width > offered_older_width && offered_width < {6'd0, offered_stored_words}) begin
+      offered_preload = offered_width[2:0];
+    end else if (offered_extra_word && {1'b0, offered_width} + 10'd1 < {1'b0, offered_older_width}
+                 && {1'b0, offered_width} + 10'd1 < {7'd0, offered_stored_words}) begin
+      offered_preload = offered_width[2:0] + 3'd1;
+    end else begin
+      offered_preload = offered_stored_words;
+    end
+  end
+
+  assign offered_row = {6'd0, offered_preload} > offered_last_word;
+  assign offered_word = offered_row ? {6'd0, offered_preload} - offered_last_word - 9'd1 : {6'd0, offered_preload};
+
+  always_ff @(posedge clk) begin
+    next_last_word <= offered_last_word;
+    next_extra_word <= offered_extra_word;
+    next_preload <= offered_preload;
+    next_row <= offered_row;
+    next_word <= offered_word;
+    next_active <= offered_older_width != 9'd0 && !(offered_row && offered_word > offered_last_word);
+    if (header_accept) begin
+      swath_last_word <= next_last_word;
+      extra_word <= next_extra_word;
+      row_last_word <= newer_width[7:0] - 8'd1;
+      stored_last_word <= older_width - 9'd1;
+    end
+  end
+
+  assign last_word = header_accept ? next_last_word : swath_last_word;
+
   logic [9:0] band_index;         // word position in the bottom band's write order
   logic       preload_write;
-  logic [2:0] stored_words;
-  logic [2:0] preload_count;
 
   assign band_index = band_row ? {1'b0, newer_width} + {2'd0, band_word} : {2'd0, band_word};
   assign preload_write = band_valid && band_bottom && band_index < 10'(PRELOAD_WORDS);
-
-  assign stored_words = older_width > 9'd1 ? 3'(PRELOAD_WORDS) : {older_width[1:0], 1'b0};
-
-  always_comb begin
-    if (newer_width > older_width && newer_width < {6'd0, stored_words}) begin
-      preload_count = newer_width[2:0];
-    end else if (extra_word && {1'b0, newer_width} + 10'd1 < {1'b0, older_width}
-                 && {1'b0, newer_width} + 10'd1 < {7'd0, stored_words}) begin
-      preload_count = newer_width[2:0] + 3'd1;
-    end else begin
-      preload_count = stored_words;
-    end
-  end
 
   // PREFETCH
   // Each row is read up to word W - 1, and up to word W when the stored band
   // is wider, because the last top beat of a row then compares the first
   // pixel of word W. The reads after the preloaded words start in the cycle
   // of the header.
-  logic       first_row;
-  logic [8:0] first_word;
   logic       fetch_active;
   logic       fetch_row;
   logic [8:0] fetch_word;
@@ -79,16 +120,10 @@ module sst_seam_buffer (
   logic       capture_valid;
   logic [1:0] pop_count;
 
-  assign extra_word = older_width > newer_width;
-  assign last_word = extra_word ? newer_width : newer_width - 9'd1;
-
-  assign first_row = {6'd0, preload_count} > last_word;
-  assign first_word = first_row ? {6'd0, preload_count} - last_word - 9'd1 : {6'd0, preload_count};
-
-  assign start_active = header_accept ? older_width != 9'd0 && !(first_row && first_word > last_word) : fetch_active;
-  assign start_row = header_accept ? first_row : fetch_row;
-  assign start_word = header_accept ? first_word : fetch_word;
-  assign start_reserved = header_accept ? preload_count : reserved;
+  assign start_active = header_accept ? next_active : fetch_active;
+  assign start_row = header_accept ? next_row : fetch_row;
+  assign start_word = header_accept ? next_word : fetch_word;
+  assign start_reserved = header_accept ? next_preload : reserved;
 
   assign fetch_address = {start_row, 8'd0} + start_word;
   assign fetch_issue = start_active && start_reserved < 3'(FIFO_DEPTH);
@@ -238,9 +273,9 @@ module sst_seam_buffer (
       read_pointer <= 3'd0;
       count <= 3'd0;
     end else if (header_accept) begin
-      write_pointer <= preload_count;
+      write_pointer <= next_preload;
       read_pointer <= 3'd0;
-      count <= preload_count;
+      count <= next_preload;
     end else begin
       if (capture_valid) begin
         write_pointer <= write_pointer == 3'(FIFO_DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
@@ -271,7 +306,7 @@ module sst_seam_buffer (
 
   assign next_landing = count == 3'd1 && capture_valid;
   assign window_ready = count > {2'd0, keep_next} || next_landing;
-  assign row_end = {1'b0, band_word} == newer_width - 9'd1;
+  assign row_end = band_word == row_last_word;
   assign beat_valid = band_valid && !band_bottom && window_ready;
   assign band_ready = band_bottom || (window_ready && beat_ready);
   assign pop_count = beat_valid && beat_ready ? (row_end && extra_word ? 2'd2 : 2'd1) : 2'd0;
@@ -289,7 +324,7 @@ module sst_seam_buffer (
   // Stored columns before 0 or at 8 x older_width and beyond get label 0.
   assign keep_previous = band_word != 8'd0 && {1'b0, band_word} <= older_width;
   assign keep_current = {1'b0, band_word} < older_width;
-  assign keep_next = {1'b0, band_word} + 9'd1 < older_width;
+  assign keep_next = {1'b0, band_word} < stored_last_word;
 
   always_comb begin
     stored_pixels = {next_pixel, head_word, previous_pixel};
