@@ -53,13 +53,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=reset_core",
+      "+test=workload +then=bridging_seam",
+      "+test=backpressure +then=few_records",
+      "+test=reset_core +then=access_in_core_reset",
       "+test=reset_cfg",
-      "+test=errors",
+      "+test=errors +then=header_after_last",
       "+test=registers",
-      "+test=seams",
+      "+test=seams +then=narrower_swath",
       "+test=unions +then=walk_rate",
       "+test=holdoff +then=last_backlog",
       "+test=random_a",

@@ -8,7 +8,7 @@ The model checks itself on the image cases: its blobs equal the 8-connected comp
 Runs
 ----
 
-Each run is one ``+test=NAME`` of the bench. signoff takes at most twelve runs, so a run may name a second case with ``+then=NAME``, which starts after a reset of the core alone. The twelve runs hold fourteen cases and together simulate about 226,000 cycles of ``clk_core``, which takes about 2 s of CPU time in Verilator once the bench is built.
+Each run is one ``+test=NAME`` of the bench. signoff takes at most twelve runs, so a run may name a second case with ``+then=NAME``, which starts after a reset of the core alone. The twelve runs hold nineteen cases and together simulate about 373,000 cycles of ``clk_core``, which takes about 3 s of CPU time in Verilator once the bench is built.
 
 .. list-table::
    :header-rows: 1
@@ -17,18 +17,28 @@ Each run is one ``+test=NAME`` of the bench. signoff takes at most twelve runs, 
      - What it exercises
    * - ``workload``
      - several full-width swaths (256 words) with scattered defects and a seam-long blob, ready and valid held high; then a union backlog. Prints ``band_px_per_cycle`` and ``union_interval``
+   * - ``bridging_seam`` (after ``workload``)
+     - a full-width seam on which every older label meets two newer labels, timed like the backlog (see Figures)
    * - ``backpressure``
      - random gaps on ``s_axis_pix_tvalid`` and ``m_axis_blob_tready`` toggling at random every cycle, with width changes
+   * - ``few_records`` (after ``backpressure``)
+     - swaths of zero to three records after a swath of the same width, and swaths of one to three words with zero to two records after wider, narrower and much wider ones, each held to one beat a cycle (see below)
    * - ``reset_core``
      - ``rst_core_n`` in mid-band with a commit pending, the sweep, a register access in the first cycle after the release, a label without a record, and the same release once more with ``scan_mode`` high, after which the first header must be taken exactly two cycles sooner
+   * - ``access_in_core_reset`` (after ``reset_core``)
+     - ``rst_core_n`` asserted during register accesses, swept over the access (see below)
    * - ``reset_cfg``
      - ``rst_cfg_n`` during a write, which completes with its own data, an access in the first cycle after the release, and a request held through the reset with ``scan_mode`` low and then high, which must be acknowledged exactly two ``clk_cfg`` cycles sooner the second time
    * - ``errors``
      - every ``ORDER``, ``HEADER`` and ``RECORD`` case, ``NO_RECORD``, flags read and cleared
+   * - ``header_after_last`` (after ``errors``)
+     - last swaths whose last beat follows one to seven idle cycles, with the next scan's header offered in the cycle after it. The swaths are first and last, or last with the older resolve already ended. The header must be held until the resolve's trailer has entered the output slice
    * - ``registers``
      - reset values, every register, unused addresses, W1C, commit at the next header, a matrix written in halves around a header, a second update cancelling a pending commit, ranks
    * - ``seams``
      - overlap counts, opposite edges, row *r* against stored row *r*, width changes, repeated label pairs over consecutive seams, many then few labels, empty and continuing swaths, a join in the last top beat behind a row-end read, beats whose pairs differ in one label bit
+   * - ``narrower_swath`` (after ``seams``)
+     - swaths narrower than the one before (64 then 32 words, 256 then 51, 153 or 255, 100 then 50, 3 then 2 and others), equal and wider ones, and a scan whose width falls at every swath, each held to one beat a cycle (see below)
    * - ``unions``
      - U and comb shapes with back-to-back unions
    * - ``holdoff``
@@ -42,7 +52,11 @@ Each run is one ``+test=NAME`` of the bench. signoff takes at most twelve runs, 
    * - ``walk_rate`` (after ``unions``)
      - walks over a table of 511 roots and over two full tables with joined and missing labels, ready held high, timed by the walk-rate rule (see below)
 
-Every case ends with exact reads of ``UNION_COUNT``, ``BLOB_COUNT``, ``SWATH_COUNT`` and ``ERROR``.
+Every case ends with exact reads of ``UNION_COUNT``, ``BLOB_COUNT``, ``SWATH_COUNT`` and ``ERROR``. In every run, ``cfg_ack`` must never rise while ``rst_core_n`` is low.
+
+In ``narrower_swath`` and ``few_records`` no band holds a label, so no union is requested, and ``m_axis_blob_tready`` is held high. From the beat after each timed header to its beat with ``tlast``, every beat is offered in the cycle after the one before, and the bench fails on any cycle in which a beat waits with ``s_axis_pix_tready`` low. The header itself is not timed, because it may wait for a resolve.
+
+In ``access_in_core_reset`` the host raises a register access and holds it, and ``rst_core_n`` is asserted 0 to 138 ns later in steps of 3 ns, for 1, 6 and 40 cycles of ``clk_core``. The accesses are writes and reads of ``MATRIX_LOW``, ``MATRIX_HIGH`` and ``RANK``, and commit requests. After the release the access must complete: a write is read back with its own value, a read returns the reset value, and a commit request shows in ``CONTROL``. In the RTL an access is acknowledged 114 to 135 ns after ``cfg_req`` rises, so from 105 ns on the reset may come after the acknowledge. Such an access was performed before the reset, and the bench repeats it after the release. The run prints how many accesses the reset met before the acknowledge (258 of 301).
 
 The ``pairs`` run uses a region matrix that blocks older region 0 with newer region 0, and 1 with 1. With it, the lanes below the lane under test can be made to drop out, so that lane is the first one to carry its pair. Its beats are built as follows:
 
@@ -60,12 +74,27 @@ Every run also checks the walk rate. While ``m_axis_blob_tready`` has been high 
 Figures
 -------
 
-The workload run gives ``band_px_per_cycle`` 8.000 (band pixels accepted per cycle in which a band beat was offered) and ``union_interval`` 4.000. The union interval is timed at the pixel port over 90 beats of a top band that raises four root-root unions a beat. While the queue stays full a beat is accepted only when the engine has taken four unions, so the beat spacing gives the service interval to the cycle, without the jitter of a register read across clock domains.
+The workload run gives ``band_px_per_cycle`` 8.000 (band pixels accepted per cycle in which a band beat was offered) and ``union_interval`` 4.500, which misses the specification's 4.0. The union interval is timed at the pixel port. While the queue stays full a beat is accepted only when the engine has taken the beat's unions, so the beat spacing gives the service interval to the cycle, without the jitter of a register read across clock domains. signoff takes the figure from the run named after the workload, and the bench prints the slowest window of the run, so both windows below sit in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Unions
+     - Cycles a union
+   * - ``workload`` backlog, 90 beats of a top band with four requests a beat
+     - each links an older root under a newer root
+     - 4.000
+   * - ``bridging_seam``, top beats 150 to 450
+     - every second one links two newer roots, after a hop
+     - 4.500
+
+The bridging seam joins two 256-word swaths. Pixel 0 of bottom beat *k* of the older swath (*k* = 0 to 509) holds label *k* / 2 + 1, and pixel 0 of top beat *k* of the newer swath holds label *p* (*k*), where *p* is a fixed random permutation of 1 to 510. Each top beat raises one request, and each older label meets two newer labels in turn. The first union links the older root under a newer root. The second starts from that older label, which is then no longer a root, and links two newer roots.
 
 Mutants and coverage
 --------------------
 
-signoff draws 30 mutants over all modules and 20 in control logic. We ran ``signoff run signoff/hosta_sst.toml --only bench,coverage,mutants`` on the twelve runs above. The bench catches 29 of 30 mutants and 17 of the 20 in control logic, and coverage reaches 99.5% of lines and 99.0% of branches. The same draw left 24 of 30 before the ``pairs`` run and the release and walk checks were added:
+signoff draws 30 mutants over all modules and 20 in control logic. We ran ``signoff run signoff/hosta_sst.toml --only bench,coverage,mutants`` on the twelve runs before the cases ``bridging_seam``, ``few_records``, ``access_in_core_reset``, ``header_after_last`` and ``narrower_swath`` were chained in. Coverage and mutants have not been run with them. The bench catches 29 of 30 mutants and 17 of the 20 in control logic, and coverage reaches 99.5% of lines and 99.0% of branches. The same draw left 24 of 30 before the ``pairs`` run and the release and walk checks were added:
 
 * ``pairs`` catches the two duplicate compare bits of ``sst_compare`` and a stored-label bit of the recent-window compare in ``sst_union_queue``.
 * ``reset_cfg`` catches ``scan_mode`` stuck low in the register port's reset synchronizer.

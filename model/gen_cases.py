@@ -19,6 +19,7 @@ OP_CFG_SYNC = 0x13
 OP_UNION_WINDOW_START = 0x55
 OP_UNION_WINDOW_STOP = 0x56
 OP_CFG_RESET_WRITE = 0x15
+OP_CFG_CORE_RESET = 0x16      # rst_core_n a given number of ns after cfg_req rises
 OP_WAIT_OUTPUT = 0x20
 OP_WAIT_CYCLES = 0x21
 OP_HEADER_GATE = 0x22
@@ -38,6 +39,8 @@ OP_STALL_START = 0x53
 OP_STALL_CHECK = 0x54
 OP_WALK_WINDOW_START = 0x57
 OP_WALK_WINDOW_STOP = 0x58    # at least this many records checked against the walk rate
+OP_READY_GAP_START = 0x59
+OP_READY_GAP_CHECK = 0x5A     # at most this many cycles with a beat offered and not taken
 OP_END = 0x7F
 
 OUT_READY = 0
@@ -219,6 +222,26 @@ class Case:
         self.model.core_reset()
         if pending_write:
             self.model.write(*pending_write)
+
+    def core_reset_access(self, address, value, write, delay, hold, late=False):
+        """An access that rst_core_n meets delay ns after cfg_req rises, performed after the release."""
+        self.model.core_reset()
+        if write:
+            self.model.write(address, value)
+        else:
+            value = self.model.read(address)[0]
+        payload = ((value & m.WORD_MASK) | (address & 0xFF) << 64 | delay << 88 | hold << 96
+                   | int(write) << 112 | int(late) << 113)
+        self.op(OP_CFG_CORE_RESET, payload)
+
+    def send_unbroken(self, swath, allowed=0):
+        """Send one swath and count the cycles in which a beat after its header waits at the port."""
+        self.header(swath)
+        self.op(OP_READY_GAP_START)
+        self.records(swath)
+        self.beats(m.TOP_BAND, swath.band_beats(swath.top))
+        self.beats(m.BOTTOM_BAND, swath.band_beats(swath.bottom), last_on_final=True)
+        self.op(OP_READY_GAP_CHECK, allowed | (swath.index & 0xFFFF) << 32)
 
     def finish(self):
         self.quiet()
@@ -1754,6 +1777,221 @@ def case_walk_rate():
     return case
 
 
+# RESETS AND THE PORTS
+ACCESS_SWEEP_STEP_NS = 3              # not a divisor of either period, so the phases vary
+ACCESS_SWEEP_END_NS = 141
+ACCESS_LATE_NS = 105                  # from here cfg_ack may rise before the reset
+ACCESS_HOLDS = (40, 6, 1)             # clk_core cycles with rst_core_n low
+
+
+def case_access_in_core_reset():
+    case = Case("access_in_core_reset", 1515)
+    rng = case.rng
+    for swath in random_scan(rng, 2, 0xC00, [6], [20], 0.3):
+        case.send(swath)
+    case.quiet()
+
+    # rst_core_n from cfg_req rising until cfg_ack would rise, as a pulse and
+    # as long resets. A written shadow register must hold the new value after
+    # the release, and a read must return the reset value.
+    shadows = (m.MATRIX_LOW, m.MATRIX_HIGH, m.RANK)
+    for hold in ACCESS_HOLDS:
+        for number, delay in enumerate(range(0, ACCESS_SWEEP_END_NS, ACCESS_SWEEP_STEP_NS)):
+            address = shadows[number % 3]
+            late = delay >= ACCESS_LATE_NS
+            case.write(address, rng.getrandbits(32), sync=False)
+            case.core_reset_access(address, rng.getrandbits(32), True, delay, hold, late)
+            case.read(address, sync=False)
+            case.write(shadows[(number + 1) % 3], rng.getrandbits(32), sync=False)
+            case.core_reset_access(shadows[(number + 1) % 3], 0, False, delay, hold, late)
+            if number % 8 == 5:
+                case.core_reset_access(m.CONTROL, 1, True, delay, hold, late)
+                case.read(m.CONTROL, sync=False)
+        case.op(OP_CFG_SYNC)
+    case.wait(600)
+    case.read_all()
+
+    # The block works after the last release, with the commit taken at its header
+    case.core_reset_access(m.RANK, random_ranks(rng), True, 60, 40)
+    case.write(m.CONTROL, 1)
+    for swath in random_scan(rng, 3, 0xC10, [9], [30], 0.3):
+        case.send(swath)
+    case.quiet()
+    case.read_all()
+    case.finish()
+    return case
+
+
+# ONE BEAT A CYCLE
+def labelled_records(rng, swath, count):
+    """Records for labels 1 to count, with random features."""
+    for label in range(1, count + 1):
+        first_column = rng.randrange(8 * swath.width)
+        first_row = rng.randrange(4000)
+        swath.add_record(label, rng.randrange(1, 256), rng.randrange(256),
+                         (first_column, min(2047, first_column + rng.randrange(20))),
+                         (first_row, first_row + rng.randrange(20)), rng.randrange(1, 1024))
+
+
+def unbroken_pairs(case, first_index, pairs):
+    """Pairs of swaths, each a scan of two, the second one sent and timed from its header to tlast.
+
+    Each pair is (older width, older records, newer width, newer records).
+    """
+    index = first_index
+    for older_width, older_records, width, records in pairs:
+        older = Swath(index, older_width, first=True)
+        newer = Swath(index + 1, width, last=True)
+        labelled_records(case.rng, older, older_records)
+        labelled_records(case.rng, newer, records)
+        case.send(older)
+        case.send_unbroken(newer)
+        index += 2
+
+
+def case_narrower_swath():
+    case = Case("narrower_swath", 1616)
+
+    # Narrower than the swath before, where each stored row is read one word
+    # past the new width, then equal and wider for comparison
+    unbroken_pairs(case, 0xD00, [
+        (64, 10, 32, 10), (256, 10, 51, 10), (256, 10, 153, 10), (256, 10, 255, 10),
+        (100, 10, 50, 10), (3, 10, 2, 10), (9, 10, 8, 10), (17, 4, 5, 4), (200, 3, 199, 3),
+        (64, 10, 64, 10), (3, 10, 3, 10), (256, 10, 256, 10),
+        (32, 10, 64, 10), (2, 10, 3, 10), (51, 10, 256, 10)])
+
+    # One scan whose width falls at every swath
+    widths = (200, 150, 97, 40, 9, 4, 2, 1)
+    swaths = [Swath(0xD40 + number, width, first=number == 0, last=number == len(widths) - 1)
+              for number, width in enumerate(widths)]
+    for swath in swaths:
+        labelled_records(case.rng, swath, 6)
+    case.send(swaths[0])
+    for swath in swaths[1:]:
+        case.send_unbroken(swath)
+    case.quiet()
+    case.read_all()
+    case.finish()
+    return case
+
+
+def case_few_records():
+    case = Case("few_records", 1717)
+
+    # Zero to three records after a swath of equal width
+    unbroken_pairs(case, 0xE00, [(8, 10, 8, records) for records in (0, 1, 2, 3)])
+
+    # Widths of one to three words after wider and narrower swaths
+    pairs = []
+    for older_width, width in ((8, 1), (8, 2), (8, 3), (3, 1), (3, 2), (1, 1), (2, 2),
+                               (1, 2), (1, 3), (2, 1), (2, 8), (1, 8)):
+        for records in (0, 1, 2):
+            pairs.append((older_width, 10, width, records))
+
+    # Small widths after much wider swaths
+    for older_width, width in ((256, 1), (256, 2), (256, 3), (64, 1), (64, 2), (16, 1), (16, 3), (5, 1)):
+        for records in (0, 1):
+            pairs.append((older_width, 10, width, records))
+    unbroken_pairs(case, 0xE10, pairs)
+    case.quiet()
+    case.read_all()
+    case.finish()
+    return case
+
+
+# HEADER AFTER A LAST SWATH
+def send_idle_before_last(case, swath, idle, older_ended=False):
+    """Send a swath with idle cycles before its last beat.
+
+    With older_ended, every record of the older resolve is out before the
+    second-to-last beat, so no resolve runs when the last beat is taken.
+    """
+    case.header(swath)
+    case.records(swath)
+    case.beats(m.TOP_BAND, swath.band_beats(swath.top))
+    bottom = swath.band_beats(swath.bottom)
+    if older_ended:
+        case.beats(m.BOTTOM_BAND, bottom[:-2])
+        case.op(OP_WAIT_OUTPUT, len(case.model.outputs))
+        case.wait(16)
+        bottom = bottom[-2:]
+    case.beats(m.BOTTOM_BAND, bottom[:-1])
+    case.wait(idle)
+    case.beat(m.BOTTOM_BAND, bottom[-1], last=True)
+
+
+def case_header_after_last():
+    case = Case("header_after_last", 1818)
+    rng = case.rng
+
+    # A swath that is first and last, its last beat after idle cycles, and the
+    # next scan's header offered in the cycle after that beat
+    index = 0xF00
+    for width, records, idle in ((4, 5, 1), (4, 20, 1), (1, 5, 1), (16, 5, 2), (4, 5, 7), (4, 3, 1)):
+        swath = Swath(index, width, first=True, last=True)
+        labelled_records(rng, swath, records)
+        send_idle_before_last(case, swath, idle)
+        index += 1
+
+    # A last swath that is not first, whose older resolve has ended before
+    # its last two beats
+    for width, records, idle in ((4, 5, 1), (2, 12, 1), (8, 5, 3)):
+        older = Swath(index, width, first=True)
+        swath = Swath(index + 1, width, last=True)
+        labelled_records(rng, older, 6)
+        labelled_records(rng, swath, records)
+        case.send(older)
+        send_idle_before_last(case, swath, idle, older_ended=True)
+        index += 2
+    final = Swath(index, 4, first=True, last=True)
+    labelled_records(rng, final, 3)
+    case.send(final)
+    case.quiet()
+    case.read_all()
+    case.finish()
+    return case
+
+
+# BRIDGING SEAM
+def case_bridging_seam():
+    """A Y on every older label: each one meets two newer labels in turn.
+
+    The first union of an older label links its root under a newer root. The
+    second starts from that label, no longer a root, and links two newer roots.
+    """
+    case = Case("bridging_seam", 1919)
+    rng = case.rng
+    older = Swath(0x1000, 256, first=True)
+    newer = Swath(0x1001, 256, last=True)
+    newer_labels = list(range(1, 511))
+    rng.shuffle(newer_labels)
+    for beat in range(510):
+        row, word = divmod(beat, 256)
+        put(older.bottom, row, 8 * word, beat // 2 + 1, rng.randrange(8))
+        put(newer.top, row, 8 * word, newer_labels[beat], rng.randrange(8))
+    labelled_records(rng, older, 255)
+    labelled_records(rng, newer, 510)
+    rng.shuffle(older.records)
+    rng.shuffle(newer.records)
+    case.send(older)
+
+    # The queue is full long before beat 150, so from there on a beat is taken
+    # only as the engine retires its one union.
+    top = newer.band_beats(newer.top)
+    case.header(newer)
+    case.records(newer)
+    case.beats(m.TOP_BAND, top[:150])
+    case.op(OP_UNION_WINDOW_START, 1)
+    case.beats(m.TOP_BAND, top[150:451])
+    case.op(OP_UNION_WINDOW_STOP)
+    case.beats(m.TOP_BAND, top[451:])
+    case.beats(m.BOTTOM_BAND, newer.band_beats(newer.bottom), last_on_final=True)
+    case.quiet()
+    case.read_all()
+    case.finish()
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -1770,6 +2008,11 @@ def all_cases():
         case_pairs(),
         case_last_backlog(),
         case_walk_rate(),
+        case_access_in_core_reset(),
+        case_narrower_swath(),
+        case_few_records(),
+        case_header_after_last(),
+        case_bridging_seam(),
     ]
 
 
@@ -1781,7 +2024,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     for case in all_cases():
         case.write_files(arguments.out)
-        print("%-14s %6d operations %5d records" % (case.name, len(case.ops), len(case.model.outputs)))
+        print("%-20s %6d operations %5d records" % (case.name, len(case.ops), len(case.model.outputs)))
 
 
 if __name__ == "__main__":

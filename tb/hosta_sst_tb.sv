@@ -10,6 +10,7 @@ module hosta_sst_tb;
   localparam logic [7:0] OP_UNION_WINDOW_START = 8'h55;
   localparam logic [7:0] OP_UNION_WINDOW_STOP  = 8'h56;
   localparam logic [7:0] OP_CFG_RESET_WRITE   = 8'h15;
+  localparam logic [7:0] OP_CFG_CORE_RESET    = 8'h16;
   localparam logic [7:0] OP_WAIT_OUTPUT       = 8'h20;
   localparam logic [7:0] OP_WAIT_CYCLES       = 8'h21;
   localparam logic [7:0] OP_HEADER_GATE       = 8'h22;
@@ -29,6 +30,8 @@ module hosta_sst_tb;
   localparam logic [7:0] OP_STALL_CHECK       = 8'h54;
   localparam logic [7:0] OP_WALK_WINDOW_START = 8'h57;
   localparam logic [7:0] OP_WALK_WINDOW_STOP  = 8'h58;
+  localparam logic [7:0] OP_READY_GAP_START   = 8'h59;
+  localparam logic [7:0] OP_READY_GAP_CHECK   = 8'h5A;
   localparam logic [7:0] OP_END               = 8'h7F;
 
   localparam int STIM_DEPTH = 32768;
@@ -134,6 +137,10 @@ module hosta_sst_tb;
   longint band_accepted = 0;
   logic stall_counting = 1'b0;
   longint stall_cycles = 0;
+  logic ready_gap_counting = 1'b0;
+  longint ready_gap_cycles = 0;                // cycles with a beat offered and not taken
+  int core_reset_points = 0;                   // accesses cut by rst_core_n
+  int core_reset_inside = 0;                   // of those, reset before cfg_ack rose
   real union_interval = -1.0;
   logic union_probed = 1'b0;
   logic union_window = 1'b0;
@@ -280,6 +287,9 @@ module hosta_sst_tb;
       if (stall_counting && kind[1]) begin
         stall_cycles = stall_cycles + 1;
       end
+      if (ready_gap_counting) begin
+        ready_gap_cycles = ready_gap_cycles + 1;
+      end
       waited = waited + 1;
       if (waited > longint'(STALL_TIMEOUT)) begin
         fail($sformatf("beat of kind %0d not accepted", kind));
@@ -417,9 +427,87 @@ module hosta_sst_tb;
     end
   endtask
 
+  // rst_core_n is asserted a given number of ns after cfg_req rises. An access
+  // that the reset meets must wait and be performed after the release, so a
+  // read returns the reset value. Where late is set, the access may already be
+  // acknowledged before the reset, and it is then repeated after the release.
+  task automatic cfg_core_reset_access(input logic [151:0] word);
+    logic [7:0] address;
+    logic [31:0] data;
+    logic write;
+    logic late;
+    logic early;
+    int delay;
+    int hold;
+    logic [31:0] value;
+    address = word[71:64];
+    data = word[31:0];
+    delay = int'(word[95:88]);
+    hold = int'(word[111:96]);
+    write = word[112];
+    late = word[113];
+    early = 1'b0;
+    cfg_open = 1'b1;
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = write ? data : $urandom;
+    for (int step = 0; step < delay; step++) begin
+      #1;
+      early = early || cfg_ack === 1'b1;
+    end
+    if (early && !late) begin
+      fail($sformatf("cfg_ack rose within %0d ns of cfg_req, before rst_core_n (0x%02h)", delay, address));
+    end
+
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_points = core_reset_points + 1;
+    if (!early) begin
+      core_reset_inside = core_reset_inside + 1;
+    end
+    repeat (hold) @(negedge clk_core);
+    #(core_period_ns / 4.0);
+    rst_core_n = 1'b1;
+    core_release_cycle = cycle;
+    core_in_reset = 1'b0;
+    first_header_after_reset = 1'b1;
+
+    if (early) begin
+      cfg_wait_ack(1'b1, "access acknowledged before rst_core_n");
+    end else begin
+      cfg_wait_ack(1'b1, $sformatf("access to 0x%02h held through rst_core_n", address));
+      if (!write && cfg_rdata !== data) begin
+        fail($sformatf("register 0x%02h read %08h across rst_core_n, expected the reset value %08h",
+                       address, cfg_rdata, data));
+      end
+    end
+    cfg_req = 1'b0;
+    cfg_write = 1'($urandom);
+    cfg_addr = 8'($urandom);
+    cfg_wdata = $urandom;
+    @(negedge clk_cfg);
+    cfg_wait_ack(1'b0, "release");
+    if (early) begin
+      cfg_access(write, address, data, value);
+      if (!write && value !== data) begin
+        fail($sformatf("register 0x%02h read %08h after rst_core_n, expected the reset value %08h",
+                       address, value, data));
+      end
+    end
+    cfg_open = 1'b0;
+  endtask
+
   always @(negedge clk_cfg) begin
     if (checking && rst_cfg_n && !cfg_open && cfg_ack !== 1'b0) begin
       fail("cfg_ack high with no access open");
+    end
+  end
+
+  // No access may complete while the core behind the port is in reset.
+  always @(posedge cfg_ack) begin
+    if (checking && rst_core_n !== 1'b1) begin
+      fail("cfg_ack rose while rst_core_n is low");
     end
   end
 
@@ -458,6 +546,7 @@ module hosta_sst_tb;
             check_read(word, value);
           end
           OP_CFG_RESET_WRITE: cfg_reset_write(word);
+          OP_CFG_CORE_RESET: cfg_core_reset_access(word);
           default: fail($sformatf("unknown register operation %02h", word[135:128]));
         endcase
       end
@@ -525,6 +614,7 @@ module hosta_sst_tb;
     logic [7:0] code;
     int repeats;
     int pc;
+    real window_interval;
 
     pc = 0;
     forever begin
@@ -544,7 +634,7 @@ module hosta_sst_tb;
         end
       end else begin
         case (code)
-          OP_CFG_WRITE, OP_CFG_READ, OP_CFG_READ_MASK, OP_CFG_RESET_WRITE: begin
+          OP_CFG_WRITE, OP_CFG_READ, OP_CFG_READ_MASK, OP_CFG_RESET_WRITE, OP_CFG_CORE_RESET: begin
             cfg_queue.push_back(word);
             cfg_busy = 1'b1;
           end
@@ -612,13 +702,18 @@ module hosta_sst_tb;
             union_window_beats = 0;
             unions_per_beat = longint'(word[31:0]);
           end
+          // The figure is the slowest window of the run.
           OP_UNION_WINDOW_STOP: begin
             union_window = 1'b0;
-            union_interval = real'(union_window_last - union_window_first)
-                           / real'((union_window_beats - 1) * unions_per_beat);
+            window_interval = real'(union_window_last - union_window_first)
+                            / real'((union_window_beats - 1) * unions_per_beat);
+            if (window_interval > union_interval) begin
+              union_interval = window_interval;
+            end
             union_probed = 1'b1;
-            $display("union window: %0d beats of %0d unions in %0d cycles", union_window_beats,
-                     unions_per_beat, union_window_last - union_window_first);
+            $display("union window: %0d beats of %0d unions in %0d cycles, %0.3f cycles a union",
+                     union_window_beats, unions_per_beat, union_window_last - union_window_first,
+                     window_interval);
           end
           OP_STALL_START: begin
             stall_cycles = 0;
@@ -628,6 +723,17 @@ module hosta_sst_tb;
             stall_counting = 1'b0;
             if (stall_cycles > longint'(word[31:0])) begin
               fail($sformatf("band stalled %0d cycles while the output was held", stall_cycles));
+            end
+          end
+          OP_READY_GAP_START: begin
+            ready_gap_cycles = 0;
+            ready_gap_counting = 1'b1;
+          end
+          OP_READY_GAP_CHECK: begin
+            ready_gap_counting = 1'b0;
+            if (ready_gap_cycles > longint'(word[31:0])) begin
+              fail($sformatf("s_axis_pix_tready low in %0d cycles of swath %04h with a beat offered, %0d allowed",
+                             ready_gap_cycles, word[47:32], word[31:0]));
             end
           end
           OP_WALK_WINDOW_START: begin
@@ -713,6 +819,9 @@ module hosta_sst_tb;
     end
     if (union_probed) begin
       $display("FIGURE union_interval %0.3f", union_interval);
+    end
+    if (core_reset_points != 0) begin
+      $display("rst_core_n met %0d of %0d accesses before cfg_ack", core_reset_inside, core_reset_points);
     end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
