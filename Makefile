@@ -236,6 +236,8 @@ check-floorplan: $(RUN)/4_1_global.odb
 	    tail -5 $(RUN)/check_floorplan.log; exit 1; fi
 
 # A placed design with one pixel input moved to the north edge must fail.
+# So must a pending file that lists the centre column below its density, and
+# one that names bank 1's fence but not the west band's inner end.
 check-floorplan-bad: $(RUN)/4_1_global.odb
 	$(FLOW_ENV) CHECK_DB=$(RUN)/4_1_global.odb BAD_DB=$(RUN)/bad_pin_side.odb \
 	  $(OPENROAD) tests/cases/pin_on_wrong_side.tcl > $(RUN)/bad_pin_side.log 2>&1
@@ -243,6 +245,18 @@ check-floorplan-bad: $(RUN)/4_1_global.odb
 	  if grep -q '^CHECK PASSED' $(RUN)/check_bad.log; then echo "bad pin side was not caught"; exit 1; fi; \
 	  grep -q '^FAIL pins: s_axis_pix_tdata\[0\]' $(RUN)/check_bad.log || { tail -5 $(RUN)/check_bad.log; exit 1; }
 	@echo "bad pin side caught: $$(grep '^FAIL pins' $(RUN)/check_bad.log | head -1)"
+	$(FLOW_ENV) CHECK_DB=$(RUN)/4_1_global.odb CHECK_PENDING=tests/cases/pending_density_worse \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(RUN)/check_bad_density.log 2>&1; \
+	  if grep -q '^CHECK PASSED' $(RUN)/check_bad_density.log; then echo "worse density was not caught"; exit 1; fi; \
+	  grep -q '^FAIL density: centre column .* (worse than "density: centre column 65.0%"' $(RUN)/check_bad_density.log \
+	  || { tail -5 $(RUN)/check_bad_density.log; exit 1; }
+	@echo "worse density caught: $$(grep '^FAIL density' $(RUN)/check_bad_density.log | head -1)"
+	$(FLOW_ENV) CHECK_DB=$(RUN)/4_1_global.odb CHECK_PENDING=tests/cases/pending_subject_unnamed \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(RUN)/check_bad_subject.log 2>&1; \
+	  if grep -q '^CHECK PASSED' $(RUN)/check_bad_subject.log; then echo "unnamed subject was not caught"; exit 1; fi; \
+	  grep -q '^FAIL density: west band inner end [0-9.]*%$$' $(RUN)/check_bad_subject.log \
+	  || { tail -5 $(RUN)/check_bad_subject.log; exit 1; }
+	@echo "unnamed subject caught: $$(grep '^FAIL density' $(RUN)/check_bad_subject.log | head -1)"
 
 ci-flow: check-floorplan check-floorplan-bad
 

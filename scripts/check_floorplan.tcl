@@ -13,13 +13,19 @@ if {$stage ni {placement final}} {
   error "CHECK_STAGE is placement or final, not $stage"
 }
 
-# A miss that stands in signoff/pending under the key check_floorplan, with
-# the item's name and subject (for example "density: centre column"), is
-# reported as LISTED and does not fail the check. Every other miss does.
+# LISTED MISSES
+# A failed item with a figure is reported as LISTED, and does not fail the
+# check, when a check_floorplan row of the pending file gives the same whole
+# item with a figure no lower than the new one (for example "density: centre
+# column 78.6%"). Every figure compared here is a density, an area or a
+# count, so a higher one is worse. An item without a figure always fails.
+# Where the file gives an item more than once, as the figures of several
+# runs, its first occurrence is the limit. A row names its newest run first.
+set pending [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set listed_rows {}
 set listed 0
-if {[file readable signoff/pending]} {
-  set channel [open signoff/pending]
+if {[info exists ::env(CHECK_PENDING)] || [file exists $pending]} {
+  set channel [open $pending]
   foreach line [split [read $channel] \n] {
     if {[regexp {^check_floorplan\s+(.*)$} $line -> text]} {
       lappend listed_rows $text
@@ -28,22 +34,61 @@ if {[file readable signoff/pending]} {
   close $channel
 }
 
-proc verdict {ok name detail} {
+proc escape {text} {
+  return [regsub -all {[][\\^$.|?*+(){}]} $text {\\&}]
+}
+
+# An item with figures gives its detail as a format, with %s for each figure.
+proc verdict {ok name detail {figures {}}} {
+  if {[llength $figures] > 0} {
+    set template $detail
+    set detail [format $template {*}$figures]
+  }
   if {$ok} {
     puts "PASS $name: $detail"
     return
   }
-  set subject $detail
-  regexp {^([^0-9]*[^0-9 ])} $detail -> subject
+  if {[llength $figures] == 0} {
+    puts "FAIL $name: $detail"
+    incr ::failures
+    return
+  }
+
+  # Same whole item, bounded by the separators of a row
+  set pieces {}
+  foreach piece [split [string map {%s \x00} $template] \x00] {
+    lappend pieces [escape [string map {%% %} $piece]]
+  }
+  set pattern {(?:^|[\s,;(])(}
+  append pattern [escape "$name: "] [join $pieces {([^\s,;]+)}] {)(?=$|[\s,;)])}
+  set found {}
   foreach row $::listed_rows {
-    if {[string first "$name: $subject" $row] >= 0} {
-      puts "LISTED $name: $detail (a miss listed in signoff/pending)"
-      incr ::listed
+    set found [regexp -inline -- $pattern $row]
+    if {[llength $found] > 0} {
+      break
+    }
+  }
+  if {[llength $found] == 0} {
+    puts "FAIL $name: $detail"
+    incr ::failures
+    return
+  }
+
+  set entry [lindex $found 1]
+  foreach figure $figures limit [lrange $found 2 end] {
+    if {![string is double -strict $limit]} {
+      puts "FAIL $name: $detail (the figure of \"$entry\" in $::pending can't be read)"
+      incr ::failures
+      return
+    }
+    if {$figure > $limit} {
+      puts "FAIL $name: $detail (worse than \"$entry\" in $::pending)"
+      incr ::failures
       return
     }
   }
-  puts "FAIL $name: $detail"
-  incr ::failures
+  puts "LISTED $name: $detail (\"$entry\" in $::pending)"
+  incr ::listed
 }
 
 proc setting {file name} {
@@ -111,7 +156,7 @@ set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 # has grown since, so the die is held to the frozen area and the utilization
 # inside it is reported.
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
-verdict [expr {$die_area <= 2524460.0}] outline [format "die area %.0f um2, frozen at 2,524,460 um2" $die_area]
+verdict [expr {$die_area <= 2524460.0}] outline "die area %s um2, frozen at 2,524,460 um2" [format %.0f $die_area]
 if {$stage eq "placement"} {
   puts [format "NOTE utilization: %.1f%% of the core less macros, 53%% at RTL freeze" [expr {100 * $utilization}]]
 }
@@ -288,7 +333,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict [expr {$intruders == 0}] keepouts "$intruders cells within $halo um of a macro"
+verdict [expr {$intruders == 0}] keepouts "%s cells within $halo um of a macro" $intruders
 set row_intruders 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -299,7 +344,7 @@ foreach row [$block getRows] {
     }
   }
 }
-verdict [expr {$row_intruders == 0}] keepouts "$row_intruders rows within $halo um of a macro"
+verdict [expr {$row_intruders == 0}] keepouts "%s rows within $halo um of a macro" $row_intruders
 
 # Signals must not cross a macro on Metal4, where its own obstructions leave
 # gaps between the supply pins.
@@ -318,7 +363,8 @@ foreach inst $macros {
     lappend open_macros [$inst getName]
   }
 }
-verdict [expr {[llength $open_macros] == 0}] keepouts "[llength $open_macros] macros without a Metal4 routing blockage $open_macros"
+verdict [expr {[llength $open_macros] == 0}] keepouts "%s macros without a Metal4 routing blockage $open_macros" \
+  [llength $open_macros]
 
 # PINS
 proc macro_box {block unit} {
@@ -405,7 +451,7 @@ lappend areas "south-west channel" [list [lindex $low_outer 0] [expr {[lindex $l
 lappend areas "north-west channel" [list [lindex $high_outer 0] [expr {[lindex $north_west 3] + $halo_dbu}] [lindex $high_outer 2] [expr {[lindex $high_outer 1] - $halo_dbu}]]
 foreach {name box} $areas {
   set density [area_density $block $box]
-  verdict [expr {$density <= 0.65}] density [format "%s %.1f%%" $name [expr {100 * $density}]]
+  verdict [expr {$density <= 0.65}] density "$name %s%%" [format %.1f [expr {100 * $density}]]
 }
 
 # SUPPLIES
@@ -426,7 +472,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict [expr {$floating == 0}] supplies "$floating supply pins off VDD and VSS"
+verdict [expr {$floating == 0}] supplies "%s supply pins off VDD and VSS" $floating
 foreach net {VDD VSS} {
   set failed [catch {check_power_grid -net $net} message]
   verdict [expr {!$failed}] supplies "check_power_grid $net [expr {$failed ? $message : "connected"}]"
@@ -450,7 +496,7 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict [expr {$top_metal2 == 0}] layers "$top_metal2 shapes on TopMetal2"
+verdict [expr {$top_metal2 == 0}] layers "%s shapes on TopMetal2" $top_metal2
 
 # SCAN CHAINS
 proc driver_of {net} {
@@ -522,8 +568,8 @@ foreach inst [$block getInsts] {
     incr plain_flops
   }
 }
-verdict [expr {$plain_flops == 0}] scan "$scan_flops scan flops, $plain_flops flops not replaced"
-verdict [expr {$misses == 0}] scan "$misses scan flops without scan_en on their enable"
+verdict [expr {$plain_flops == 0}] scan "$scan_flops scan flops, %s flops not replaced" $plain_flops
+verdict [expr {$misses == 0}] scan "%s scan flops without scan_en on their enable" $misses
 
 set chained 0
 set chains {}
@@ -611,7 +657,8 @@ foreach sdc {constraints/hosta_sst.func.sdc constraints/hosta_sst.shift.sdc} {
     set start $end
   }
 }
-verdict [expr {[llength $unmatched] == 0}] constraints "[llength $unmatched] constraint objects that match nothing [join $unmatched {, }]"
+verdict [expr {[llength $unmatched] == 0}] constraints \
+  "%s constraint objects that match nothing [string map {% %%} [join $unmatched {, }]]" [llength $unmatched]
 
 set report [file join $run_dir check_setup.rpt]
 sta::redirect_file_begin $report
@@ -624,7 +671,8 @@ set unconstrained 0
 regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> unconstrained
 set unclocked 0
 regexp {There (?:is|are) (\d+) unclocked register} $text -> unclocked
-verdict [expr {$unconstrained == 0 && $unclocked == 0}] constraints "$unconstrained unconstrained endpoints, $unclocked unclocked registers (func)"
+verdict [expr {$unconstrained == 0 && $unclocked == 0}] constraints "%s unconstrained endpoints, %s unclocked registers (func)" \
+  [list $unconstrained $unclocked]
 
 if {$failures == 0} {
   puts "CHECK PASSED[expr {$listed > 0 ? " with $listed listed misses" : ""}]"
