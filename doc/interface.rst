@@ -218,7 +218,7 @@ A record gives one label of the swath with its features. Rows are counted from t
    * - [8:0]
      - label, 1 to 511
    * - [15:9]
-     - reserved
+     - reserved, ignored
    * - [23:16]
      - region set, one bit per region code
    * - [31:24]
@@ -234,7 +234,7 @@ A record gives one label of the swath with its features. Rows are counted from t
    * - [87:78]
      - pixel count, 1023 meaning 1,023 or more
    * - [127:88]
-     - reserved
+     - reserved, ignored
 
 A second record of the same label in one swath replaces the first.
 
@@ -319,14 +319,14 @@ The block holds two label tables. At every accepted header the roles swap: the n
 * A swath with the last-swath flag is also resolved itself, after its last beat.
 * A first swath resolves nothing at its seam, because no swath precedes it.
 
-A header is held (``s_axis_pix_tready`` low) until every resolve that is due has sent its trailer into the output slice. After an ``ORDER`` fault, and for a first-swath header that arrives while a scan is open, the header may be taken at the port earlier and waits inside the block instead. The records on the output keep the same order. The roles, the active region matrix and the active ranks change only when a header is accepted. Every resolve uses the ranks that were active when its swath's successor header, or for a last swath its own header, was accepted.
+A header is held (``s_axis_pix_tready`` low) until every resolve that is due has sent its trailer into the output slice. A header held this way is taken 3 cycles of ``clk_core`` after the last due trailer enters the output slice. After an ``ORDER`` fault, and for a first-swath header that arrives while a scan is open, the header may be taken at the port earlier and waits inside the block instead. The records on the output keep the same order. The roles, the active region matrix and the active ranks change only when a header is accepted. Every resolve uses the ranks that were active when its swath's successor header, or for a last swath its own header, was accepted.
 
 The resolved table is emptied by its walk, so a table holds nothing from two swaths back.
 
 Reset and table sweep
 ---------------------
 
-After ``rst_core_n`` is released the block writes every entry of both label tables invalid, which takes 512 cycles of ``clk_core``. ``s_axis_pix_tready`` stays low until then. ``STATUS.SWEEP`` is high while the sweep runs.
+After ``rst_core_n`` is released the block writes every entry of both label tables invalid, which takes 512 cycles of ``clk_core``. ``s_axis_pix_tready`` stays low until then. A beat is first accepted at the 516th rising edge of ``clk_core`` after ``rst_core_n`` rises, the 514th with ``scan_mode`` high. ``STATUS.SWEEP`` is high while the sweep runs.
 
 Registers
 ---------
@@ -355,7 +355,7 @@ Registers are 32 bits wide and addressed by word. Unused addresses read 0 and ig
      - ``STATUS``
      - RO
      - 
-     - bit 0 ``COMMIT_PENDING``, bit 1 ``SWEEP``, bit 2 ``RESOLVE`` (a walk runs), bit 3 ``SCAN_OPEN`` (a first swath has been accepted and its scan has not ended), bit 4 ``UNIONS`` (the union queue or engine is busy)
+     - bit 0 ``COMMIT_PENDING``, bit 1 ``SWEEP``, bit 2 ``RESOLVE`` (a walk runs), bit 3 ``SCAN_OPEN`` (a first swath has been accepted and its scan has not ended), bit 4 ``UNIONS`` (the union queue or engine is busy). ``SCAN_OPEN`` falls when the last swath's final beat, or the beat that ends it by an ``ORDER`` fault, is taken. It also falls when a first-swath header arrives while a scan is open, and rises again when that header is accepted.
    * - 0x03
      - ``ERROR``
      - W1C
@@ -438,7 +438,7 @@ Each flag is set by the event below and stays set until 1 is written to it. A fl
    * - 1
      - ``HEADER``
      - a header with a width of 0 or over 256, or a record count over 511
-     - the header and every beat up to and including the next beat with ``tlast`` are dropped, and nothing else changes (``SWATH_COUNT`` included)
+     - the header and every beat up to and including the next beat with ``tlast`` are dropped, and nothing else changes (``SWATH_COUNT`` included). Such a header raises ``HEADER`` alone, whatever its ``tlast`` and first-swath flag.
    * - 2
      - ``RECORD``
      - a record with label 0
@@ -452,6 +452,8 @@ Each flag is set by the event below and stays set until 1 is written to it. A fl
      - a find that passes more than 1,022 entries, the labels of both tables
      - the request is dropped
 
+Beats dropped up to the next ``tlast`` are not checked and raise no flag.
+
 An ``ORDER`` fault inside a swath ends that swath at the faulty beat. That beat and every beat up to and including the next beat with ``tlast`` are dropped. The ended swath then counts as complete: its seam is taken as compared with the unions already made, and its resolves follow as usual. If its bottom band was not complete, the swath stores no band, and the next seam compares nothing. A header that carries ``tlast`` is dropped and opens no swath. A header without the first-swath flag while no scan is open is accepted as a first swath. A first-swath header while a scan is open is held, the open scan's newest swath is resolved as if it had been last, and the header is then accepted. A beat other than a header while no swath is open is dropped with every beat up to and including the next beat with ``tlast``.
 
 Register port handshake
@@ -464,13 +466,13 @@ The port is a four-phase handshake on ``clk_cfg``:
 #. The host lowers ``cfg_req``.
 #. The block lowers ``cfg_ack``. The host may raise ``cfg_req`` again in the next cycle.
 
-An access takes about 8 cycles of ``clk_cfg``. A raised ``cfg_req`` is not withdrawn before ``cfg_ack`` rises.
+At the rated clocks ``cfg_ack`` rises within 6 cycles of ``clk_cfg`` after ``cfg_req``, or within 6 cycles after ``rst_core_n`` rises or 11 cycles after ``rst_cfg_n`` rises, whichever is latest. A raised ``cfg_req`` is not withdrawn before ``cfg_ack`` rises.
 
 Reset of one domain
 -------------------
 
 ``rst_core_n`` alone
-   The label tables' valid bits (by the sweep after release), the union queue, the roles and the open scan, the filter of recent pairs, every register and every error flag are cleared. ``s_axis_pix_tready`` and ``m_axis_blob_tvalid`` are low from the assertion of the reset until the sweep ends. A record in the output slice or a walk in progress is lost. After the sweep the block expects a header. A register access that is in progress waits, and completes after the release with its own address and data, against the reset register values. The register port front end keeps running.
+   The label tables' valid bits (by the sweep after release), the union queue, the roles and the open scan, the filter of recent pairs, every register and every error flag are cleared. ``s_axis_pix_tready`` and ``m_axis_blob_tvalid`` are low from the assertion of the reset until the sweep ends. A record in the output slice or a walk in progress is lost. After the sweep the block expects a header. A register access that is in progress waits, and completes after the release with its own address and data, against the reset register values. ``cfg_ack`` never rises while the core is in reset, so an access that the core performed before the reset but had not yet acknowledged at the port is performed again after the release. The register port front end keeps running and holds the request.
 
 ``rst_cfg_n`` alone
    The register port front end returns to idle with ``cfg_ack`` low. An access that has already crossed to ``clk_core`` completes there, with the address and data that the host gave, and its acknowledge is discarded. The core keeps running and no register is changed by the reset. After the release the front end waits until the core has closed that access, and then takes a ``cfg_req`` that is still high as a new access. A repeated write stores the same value again, and a repeated commit request sets ``COMMIT_PENDING`` again.
@@ -506,4 +508,4 @@ Where requests meet
    * - ``rst_cfg_n`` during an access
      - See above. The core completes the access. A request still held after the release is performed again and acknowledged.
    * - ``rst_core_n`` during an access
-     - See above. The access completes after the release.
+     - See above. The access is performed and acknowledged after the release.

@@ -38,7 +38,9 @@ Targets
    * - Band throughput
      - 8 pixels per cycle
    * - Union service
-     - one union per 4 cycles, sustained, for unions that link an older root under a newer root
+     - unions retire at one per four cycles sustained, and the union queue absorbs bursts
+
+The union service target is met for unions that link an older root under a newer root, which are served one every four cycles. It is missed on a bridging seam, where an older blob meets two newer blobs, and such a seam is served at 4.5 cycles per union. Every second union there starts from an older label that the union before has already linked, hops to its newer root and links two newer roots, and a union of two newer roots takes five cycles in the merger (see Equivalence engine).
 
 Units
 -----
@@ -112,7 +114,7 @@ Input side
 
 The pixel stream enters a two-entry skid buffer whose flops sit at the west edge, so ``s_axis_pix_tready`` comes from a flop. The decoder follows the swath order of the interface note with a state for each part (idle, records, top band, bottom band, discard) and counts records and band beats against the header.
 
-A header is accepted only when every resolve that is due has ended. Because ``s_axis_pix_tready`` comes from a flop, the input side counts the beats of a swath from its header and lowers ready right after the last beat can have arrived, so a header that must wait is held at the port. After an ``ORDER`` fault the next header may already sit in the skid buffer, and it waits there. At acceptance the input side swaps ``newer_set``, records the swath index and width of the newer set, clears the recent-pair filter, and signals the register block to take a pending commit. A first swath marks the older set as empty, so no top band is compared and no older resolve is requested.
+A header is accepted only when every resolve that is due has ended. Because ``s_axis_pix_tready`` comes from a flop, the input side counts the beats of a swath from its header and lowers ready right after the last beat can have arrived, so a header that must wait is held at the port. A resolve is marked due in the cycle after the beat that makes it due is taken (the end of a seam or of a last swath, or a first-swath header that closes an open scan). The ready set in that beat's cycle therefore counts this resolve as well, so that the next header is held. After an ``ORDER`` fault the next header may already sit in the skid buffer, and it waits there. At acceptance the input side swaps ``newer_set``, records the swath index and width of the newer set, clears the recent-pair filter, and signals the register block to take a pending commit. A first swath marks the older set as empty, so no top band is compared and no older resolve is requested.
 
 Records are written to the newer set's table entry and record in one cycle, without back-pressure. This is safe because a header waits for every union and walk to end, so no other access to the newer set is in flight while records arrive.
 
@@ -134,7 +136,13 @@ Seam buffer
 
 Each bank stores a bottom band at a fixed stride of 256 words: row *r*, word *w* at address 256 *r* + *w*. The bank also keeps the width of the band it holds, or zero when the band was not completed. Keeping the stride fixed means a change of width never moves a row.
 
-Bottom band beats are written into the newer bank as they arrive. For the top band, a prefetcher reads the older bank in order, row 0 words 0 to *W*, then row 1 words 0 to *W*, into a small FIFO, starting as soon as the header is accepted. Word *W* is read only for its first pixel, and only when the stored band is wider than the new one, since it is masked otherwise. For each top beat (row *r*, word *w*) the comparator receives the eight new pixels and ten stored pixels: the last pixel of stored word *w* - 1, stored word *w* and the first pixel of stored word *w* + 1. A stored pixel whose column lies at or beyond 8 x the stored width, or before column 0, is given label 0.
+Bottom band beats are written into the newer bank as they arrive. For the top band, a prefetcher reads the older bank in order, row 0 words 0 to *W*, then row 1 words 0 to *W*, into a six-word FIFO. Word *W* is read only for its first pixel, and only when the stored band is wider than the new one, since it is masked otherwise. A read reaches the FIFO three cycles after it is issued (read, capture at the macro pins, FIFO write). The six words cover those three cycles, the two words that a top beat looks at, and the second word that the last top beat of a row pops when the stored band is wider.
+
+A swath with few records sends its first top beat a few cycles after its header, too early for a read issued at the header. The first four words of every bottom band, in the order they are written, are therefore also written into FIFO entries 0 to 3 as they arrive. At the next header the FIFO starts with those preloaded words that match the new read order, up to the first row end at which the two widths differ. A word past the stored band is masked, so any word matches there. The prefetcher reads on from the word after them, starting in the cycle of the header. The number of matching words, the first read position and the row geometry are worked out from the header while it waits at the head of the input, and registered, so that no width compare lies on the read path.
+
+A top beat whose only missing word is being written into the FIFO in that cycle takes that word's first pixel from the capture register. This saves a cycle at a row end that pops two words.
+
+For each top beat (row *r*, word *w*) the comparator receives the eight new pixels and ten stored pixels: the last pixel of stored word *w* - 1, stored word *w* and the first pixel of stored word *w* + 1. A stored pixel whose column lies at or beyond 8 x the stored width, or before column 0, is given label 0.
 
 Comparator array
 ~~~~~~~~~~~~~~~~
@@ -189,7 +197,7 @@ A union of older label *a* and newer label *b* runs in these steps:
 
 Writes wait in a small in-flight table and leave it through port B, one a cycle in each table. The first reads of a union are compared with that table and wait while either start label has a write pending, because the macro gives undefined data for a read of an address written in the same cycle. A union also waits while the newer table holds three pending writes. Hop reads come at least two cycles after the start reads, by which time every write of the previous union has been issued, so every find sees every link made before it.
 
-A union whose labels are both roots in different tables takes seven cycles: read, capture, compare, link write with record reads, capture, combine and record write. The next union's first reads may go out in the cycle of the link write, and the merger then sets the pace, so such unions are served every four cycles. The target of one union per four cycles applies to this mix. A union that links two newer roots (an older blob that bridges two newer ones) takes five cycles in the merger, so a run of them is served no faster than one every five cycles, and a union whose finds take hops takes longer. The queue absorbs such runs within a seam.
+A union whose labels are both roots in different tables takes seven cycles: read, capture, compare, link write with record reads, capture, combine and record write. The next union's first reads may go out in the cycle of the link write, and the merger then sets the pace, so such unions are served every four cycles, which meets the union service target. A union that links two newer roots (an older blob that bridges two newer ones) takes five cycles in the merger, so a run of them is served no faster than one every five cycles, and a union whose finds take hops takes longer. These unions make a bridging seam miss the union service target (see Targets). The queue absorbs short runs of them, but a seam that keeps raising them fills the queue, and the band is then accepted only as fast as the unions retire.
 
 After ``rst_core_n`` is released the engine writes every entry of both tables invalid through port B, one address a cycle in both tables at once. The union path reports busy until the sweep ends, so ``s_axis_pix_tready`` stays low.
 
@@ -234,6 +242,7 @@ A read is issued only while every read in flight, every root in the found regist
 The walk ends as follows:
 
 * The last read is at address 511.
+* With ``m_axis_blob_tready`` high a root's record is taken at the port 4 cycles after its read. The trailer leaves in the cycle of address 511, 4 cycles after the last read, or in the next when 511 is a root.
 * The trailer is built once that read has passed the found register and the FIFO has a free entry. It enters the FIFO, or the slice when the FIFO is empty and the slice can load, like a record.
 * Its count is the number of roots found in the walk. Every root is sent ahead of the trailer, so the count equals the records sent. ``blob_sent`` pulses once for each record as it enters the slice.
 * ``resolve_busy`` stays high until the trailer has entered the slice and the FIFO is empty, and falls a cycle later. Every record in the FIFO therefore belongs to the walk in progress, and the next walk can issue its first read three cycles after ``resolve_busy`` falls.
@@ -243,12 +252,14 @@ The engine and the merger give the resolver their read and write ports while a w
 Register port
 ~~~~~~~~~~~~~
 
-``sst_cfg_port`` runs on ``clk_cfg``. It registers ``cfg_req`` at the edge, captures ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` when the request is taken, and holds them for the core. The captured fields carry no reset, so an access that has crossed completes with its own data after ``rst_cfg_n``. The request crosses to ``clk_core`` through ``sst_sync``. ``sst_regs`` performs the access when it sees the request high and its own acknowledge low, stores read data in a holding register and raises its acknowledge, which crosses back through ``sst_sync``. The front end then loads ``cfg_rdata`` from the holding register and raises ``cfg_ack``. The captured fields and the read-data holding register are qualified crossings: each is stable from before the synchronized request (or acknowledge) rises until after it falls.
+``sst_cfg_port`` runs on ``clk_cfg``. It registers ``cfg_req`` at the edge, captures ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` when the request is taken, and holds them for the core. The captured fields carry no reset, so an access that has crossed completes with its own data after ``rst_cfg_n``. The request crosses to ``clk_core`` through ``sst_sync``. ``sst_regs`` performs the access when it sees the request high and its own acknowledge low, stores read data in a holding register and raises its acknowledge, which crosses back through ``sst_sync``. The front end then loads ``cfg_rdata`` from the holding register and raises ``cfg_ack``, and it lowers ``core_request`` in the next cycle. The captured fields and the read-data holding register are qualified crossings: each is stable from before the synchronized request (or acknowledge) rises until after it falls.
+
+Because ``sst_regs`` performs an access in the cycle in which it raises its acknowledge, a core reset that comes while that acknowledge crosses back would clear the result of an access that the port then acknowledges. The acknowledge synchronizer is therefore also cleared by ``rst_core_n``, through a synchronizer of that reset on ``clk_cfg`` (``u_core_cfg_reset``). An acknowledge still crossing is dropped, and ``core_request`` stays high. The access is held through the reset and performed after the release, again if the core had already performed it, against the reset values. ``cfg_ack`` never rises while the core is in reset. Because ``core_request`` falls only in the cycle after ``cfg_ack`` rises, a core reset at the edge that takes the acknowledge cannot split the handshake.
 
 Resets
 ~~~~~~
 
-Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain, ``sst_sync`` with its data input tied high. ``scan_mode`` selects the raw reset in place of the synchronized one, so that scan controls every flop's reset directly.
+Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain, ``sst_sync`` with its data input tied high. ``rst_core_n`` has a second synchronizer on ``clk_cfg``, which clears only the acknowledge synchronizer of the register port. ``scan_mode`` selects the raw reset in place of the synchronized one, so that scan controls every flop's reset directly.
 
 Clock gating
 ~~~~~~~~~~~~
