@@ -122,8 +122,8 @@ The last column names the testbench run (``+test=NAME`` of ``tb/hosta_sst_tb.sv`
    * - DR-22
      - a union that links two newer roots (an older blob bridging newer blobs) takes five cycles in the merger, so one union per four cycles holds only for an older root linked under a newer one
      - minor
-     - the specification states the four-cycle figure for that kind and five cycles for a newer-newer link
-     - ``union_interval`` 4.000 from ``workload``, which raises root-root unions only; the newer-newer rate is not measured
+     - none in the RTL; the specification states the target without a condition and lists the bridging seam as a miss, with five cycles for a newer-newer link
+     - case ``bridging_seam`` in run ``workload`` (4.500 cycles a union, against 4.000 on the root-root backlog); the miss stands in ``signoff/pending``
    * - DR-23
      - gated groups of 300 to 456 flops behind one clock gate sit a gate and two buffer stages below the tree's 2.2 ns, near the 2.7 ns cap before routing adds its share
      - minor
