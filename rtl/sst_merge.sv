@@ -44,21 +44,23 @@ module sst_merge (
   logic [63:0] record1_read_data;
 
   sst_sram_1p_512x64 u_record0 (
-    .clk        (clk),
-    .enable     (record0_enable),
-    .write      (record0_write),
-    .address    (record0_address),
-    .write_data (record0_write_data),
-    .read_data  (record0_read_data)
+    .clk           (clk),
+    .enable        (record0_enable),
+    .write         (record0_write),
+    .write_through (1'b0),
+    .address       (record0_address),
+    .write_data    (record0_write_data),
+    .read_data     (record0_read_data)
   );
 
   sst_sram_1p_512x64 u_record1 (
-    .clk        (clk),
-    .enable     (record1_enable),
-    .write      (record1_write),
-    .address    (record1_address),
-    .write_data (record1_write_data),
-    .read_data  (record1_read_data)
+    .clk           (clk),
+    .enable        (record1_enable),
+    .write         (record1_write),
+    .write_through (1'b0),
+    .address       (record1_address),
+    .write_data    (record1_write_data),
+    .read_data     (record1_read_data)
   );
 
   // CAPTURE AT THE MACRO PINS

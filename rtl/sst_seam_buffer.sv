@@ -24,13 +24,12 @@ module sst_seam_buffer (
   output logic [159:0] stored_pixels    // pixel k at [16k+15:16k], column 8w-1+k
 );
 
-  // Six words cover the three cycles from a read to its FIFO entry, the two
-  // words that a top beat looks at, and the second word that the last top
-  // beat of a row pops when the stored band is wider.
-  localparam int FIFO_DEPTH = 6;
+  // Five words cover the three cycles from a read to its FIFO entry, plus
+  // the two words that a top beat looks at.
+  localparam int FIFO_DEPTH = 5;
 
-  // The first bottom-band words of a swath are also written into the FIFO,
-  // so that the next swath's first top beats need no read.
+  // The first bottom-band words of a swath are written through the macro
+  // into the FIFO, so that the next swath's first top beats need no read.
   localparam int PRELOAD_WORDS = 4;
 
   // SWATH GEOMETRY
@@ -182,39 +181,43 @@ module sst_seam_buffer (
   assign bank1_address = newer_set ? band_address : fetch_address;
 
   sst_sram_1p_512x64 u_bank0_low (
-    .clk        (clk),
-    .enable     (bank0_enable),
-    .write      (bank0_write),
-    .address    (bank0_address),
-    .write_data (band_data[63:0]),
-    .read_data  (bank0_low_data)
+    .clk           (clk),
+    .enable        (bank0_enable),
+    .write         (bank0_write),
+    .write_through (preload_write),
+    .address       (bank0_address),
+    .write_data    (band_data[63:0]),
+    .read_data     (bank0_low_data)
   );
 
   sst_sram_1p_512x64 u_bank0_high (
-    .clk        (clk),
-    .enable     (bank0_enable),
-    .write      (bank0_write),
-    .address    (bank0_address),
-    .write_data (band_data[127:64]),
-    .read_data  (bank0_high_data)
+    .clk           (clk),
+    .enable        (bank0_enable),
+    .write         (bank0_write),
+    .write_through (preload_write),
+    .address       (bank0_address),
+    .write_data    (band_data[127:64]),
+    .read_data     (bank0_high_data)
   );
 
   sst_sram_1p_512x64 u_bank1_low (
-    .clk        (clk),
-    .enable     (bank1_enable),
-    .write      (bank1_write),
-    .address    (bank1_address),
-    .write_data (band_data[63:0]),
-    .read_data  (bank1_low_data)
+    .clk           (clk),
+    .enable        (bank1_enable),
+    .write         (bank1_write),
+    .write_through (preload_write),
+    .address       (bank1_address),
+    .write_data    (band_data[63:0]),
+    .read_data     (bank1_low_data)
   );
 
   sst_sram_1p_512x64 u_bank1_high (
-    .clk        (clk),
-    .enable     (bank1_enable),
-    .write      (bank1_write),
-    .address    (bank1_address),
-    .write_data (band_data[127:64]),
-    .read_data  (bank1_high_data)
+    .clk           (clk),
+    .enable        (bank1_enable),
+    .write         (bank1_write),
+    .write_through (preload_write),
+    .address       (bank1_address),
+    .write_data    (band_data[127:64]),
+    .read_data     (bank1_high_data)
   );
 
   // CAPTURE AT THE MACRO PINS
@@ -227,7 +230,35 @@ module sst_seam_buffer (
     capture1 <= {bank1_high_data, bank1_low_data};
   end
 
-  assign landing_word = newer_set ? capture0 : capture1;
+  // PRELOAD LANDING
+  // A word written through reaches the capture register like a read, two
+  // cycles after the write, and lands in its own FIFO entry. The bank is
+  // kept, because a header may swap the roles meanwhile.
+  logic       through_pending;
+  logic [1:0] through_entry;
+  logic       through_bank0;
+  logic       preload_landing;
+  logic [1:0] preload_entry;
+  logic       preload_bank0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      through_pending <= 1'b0;
+      preload_landing <= 1'b0;
+    end else begin
+      through_pending <= preload_write;
+      preload_landing <= through_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    through_entry <= band_index[1:0];
+    through_bank0 <= !newer_set;
+    preload_entry <= through_entry;
+    preload_bank0 <= through_bank0;
+  end
+
+  assign landing_word = (preload_landing ? preload_bank0 : newer_set) ? capture0 : capture1;
 
   // PREFETCH FIFO
   logic [2:0]   write_pointer;
@@ -244,7 +275,7 @@ module sst_seam_buffer (
     logic entry_preload;
 
     if (entry < PRELOAD_WORDS) begin : g_preload
-      assign entry_preload = preload_write && band_index[2:0] == 3'(entry);
+      assign entry_preload = preload_landing && preload_entry == 2'(entry);
     end else begin : g_fetch_only
       assign entry_preload = 1'b0;
     end
@@ -259,7 +290,7 @@ module sst_seam_buffer (
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= entry_preload ? band_data : landing_word;
+      word <= landing_word;
     end
 
     assign fifo_word[entry] = word;

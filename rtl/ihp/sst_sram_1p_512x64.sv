@@ -3,6 +3,7 @@ module sst_sram_1p_512x64 (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
+  input  logic        write_through,   // a write also drives read_data, like a read
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
   output logic [63:0] read_data    // valid at the first edge after the read
@@ -12,7 +13,7 @@ module sst_sram_1p_512x64 (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (enable & write),
-    .A_REN       (enable & ~write),
+    .A_REN       (enable & (~write | write_through)),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
