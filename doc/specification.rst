@@ -136,11 +136,11 @@ Seam buffer
 
 Each bank stores a bottom band at a fixed stride of 256 words: row *r*, word *w* at address 256 *r* + *w*. The bank also keeps the width of the band it holds, or zero when the band was not completed. Keeping the stride fixed means a change of width never moves a row.
 
-Bottom band beats are written into the newer bank as they arrive. For the top band, a prefetcher reads the older bank in order, row 0 words 0 to *W*, then row 1 words 0 to *W*, into a five-word FIFO. Word *W* is read only for its first pixel, and only when the stored band is wider than the new one, since it is masked otherwise. A read reaches the FIFO three cycles after it is issued (read, capture at the macro pins, FIFO write). The five words cover those three cycles and the two words that a top beat looks at.
+Bottom band beats are written into the newer bank as they arrive. For the top band, a prefetcher reads the older bank in order, row 0 words 0 to *W*, then row 1 words 0 to *W*, into a six-word FIFO. Word *W* is read only for its first pixel, and only when the stored band is wider than the new one, since it is masked otherwise. A read reaches the FIFO three cycles after it is issued (read, capture at the macro pins, FIFO write). The six words cover those three cycles, the two words that a top beat looks at, and the second word that the last top beat of a row pops when the stored band is wider.
 
 A swath with few records sends its first top beat a few cycles after its header, too early for a read issued at the header. The first four words of every bottom band, in the order they are written, are therefore written through the macro (a write with the read enable high, the macro's write-through operation) and reach FIFO entries 0 to 3 through the capture registers, two cycles after each write. At the next header the FIFO starts with those preloaded words that match the new read order, up to the first row end at which the two widths differ. A word past the stored band is masked, so any word matches there. The prefetcher reads on from the word after them, starting in the cycle of the header. The number of matching words, the first read position and the row geometry are worked out from the header while it waits at the head of the input, and registered, so that no width compare lies on the read path.
 
-When the stored band is wider, the last top beat of a row pops two words, while the prefetcher issues one read a cycle, so the next row's first beat can find its second word still in the capture register. A top beat whose only missing word is being written into the FIFO in that cycle therefore takes that word's first pixel from the capture register.
+One case is left. A swath of two words without records, after a stored band of four words or more, loses one cycle in its second row: only its first row's three words match the preload, and the double pop at that row's end leaves the second row's reads a cycle late. This is a listed miss of the band throughput target.
 
 For each top beat (row *r*, word *w*) the comparator receives the eight new pixels and ten stored pixels: the last pixel of stored word *w* - 1, stored word *w* and the first pixel of stored word *w* + 1. A stored pixel whose column lies at or beyond 8 x the stored width, or before column 0, is given label 0.
 

@@ -24,9 +24,10 @@ module sst_seam_buffer (
   output logic [159:0] stored_pixels    // pixel k at [16k+15:16k], column 8w-1+k
 );
 
-  // Five words cover the three cycles from a read to its FIFO entry, plus
-  // the two words that a top beat looks at.
-  localparam int FIFO_DEPTH = 5;
+  // Six words cover the three cycles from a read to its FIFO entry, the two
+  // words that a top beat looks at, and the second word that the last top
+  // beat of a row pops when the stored band is wider.
+  localparam int FIFO_DEPTH = 6;
 
   // The first bottom-band words of a swath are written through the macro
   // into the FIFO, so that the next swath's first top beats need no read.
@@ -322,11 +323,8 @@ module sst_seam_buffer (
 
   // TOP BEAT WINDOW
   // A top beat needs its own stored word, and the next one only when the
-  // first pixel of that word lies inside the stored band. The next word's
-  // first pixel may come from the capture register in the cycle that writes
-  // it into the FIFO, which saves a cycle at a row end that pops two words.
+  // first pixel of that word lies inside the stored band.
   logic         window_ready;
-  logic         next_landing;
   logic         row_end;
   logic [127:0] head_word;
   logic [15:0]  next_pixel;
@@ -335,15 +333,14 @@ module sst_seam_buffer (
   logic         keep_current;
   logic         keep_next;
 
-  assign next_landing = count == 3'd1 && capture_valid;
-  assign window_ready = count > {2'd0, keep_next} || next_landing;
+  assign window_ready = count > {2'd0, keep_next};
   assign row_end = band_word == row_last_word;
   assign beat_valid = band_valid && !band_bottom && window_ready;
   assign band_ready = band_bottom || (window_ready && beat_ready);
   assign pop_count = beat_valid && beat_ready ? (row_end && extra_word ? 2'd2 : 2'd1) : 2'd0;
 
   assign head_word = fifo_word[read_pointer];
-  assign next_pixel = next_landing ? landing_word[15:0] : fifo_word[read_pointer_next][15:0];
+  assign next_pixel = fifo_word[read_pointer_next][15:0];
 
   always_ff @(posedge clk) begin
     if (pop_count != 2'd0) begin
