@@ -140,7 +140,7 @@ Bottom band beats are written into the newer bank as they arrive. For the top ba
 
 A swath with few records sends its first top beat a few cycles after its header, too early for a read issued at the header. The first four words of every bottom band, in the order they are written, are therefore written through the macro (a write with the read enable high, the macro's write-through operation) and reach FIFO entries 0 to 3 through the capture registers, two cycles after each write. At the next header the FIFO starts with those preloaded words that match the new read order, up to the first row end at which the two widths differ. A word past the stored band is masked, so any word matches there. The prefetcher reads on from the word after them, starting in the cycle of the header. The number of matching words, the first read position and the row geometry are worked out from the header while it waits at the head of the input, and registered, so that no width compare lies on the read path.
 
-One case is left. A swath of two words without records, after a stored band of four words or more, loses one cycle in its second row: only its first row's three words match the preload, and the double pop at that row's end leaves the second row's reads a cycle late. This is a listed miss of the band throughput target.
+A swath of two words after a stored band of four words or more matches only its first row's three words in that order, and the double pop at that row's end would leave its second row's reads a cycle late. A band of four words or more therefore also writes its second row's first two words through into entries 4 and 5. Such a swath reads entries 0, 1, 2, 4 and 5 in that order, and its one remaining read goes into entry 3, which it reads last.
 
 For each top beat (row *r*, word *w*) the comparator receives the eight new pixels and ten stored pixels: the last pixel of stored word *w* - 1, stored word *w* and the first pixel of stored word *w* + 1. A stored pixel whose column lies at or beyond 8 x the stored width, or before column 0, is given label 0.
 

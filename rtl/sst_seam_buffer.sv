@@ -31,6 +31,8 @@ module sst_seam_buffer (
 
   // The first bottom-band words of a swath are written through the macro
   // into the FIFO, so that the next swath's first top beats need no read.
+  // A band of four words or more also leaves its second row's first two
+  // words in the last two entries, for a next swath of two words.
   localparam int PRELOAD_WORDS = 4;
 
   // SWATH GEOMETRY
@@ -46,6 +48,9 @@ module sst_seam_buffer (
   logic [8:0] next_last_word;
   logic       next_extra_word;
   logic [2:0] next_preload;       // preloaded words that match the new read order
+  logic       offered_skip;
+  logic       next_skip;
+  logic       swath_skip;         // entry 3 is read last
   logic       next_row;           // first read after them
   logic [8:0] next_word;
   logic       next_active;
@@ -64,8 +69,15 @@ module sst_seam_buffer (
   // Words past the stored band are masked, so any content matches there.
   assign offered_stored_words = offered_older_width > 9'd1 ? 3'(PRELOAD_WORDS) : {offered_older_width[1:0], 1'b0};
 
+  // A swath of two words after a band of four or more reads the preloaded
+  // entries 0, 1, 2, 4 and 5 in that order, and the one word left into
+  // entry 3.
+  assign offered_skip = offered_width == 9'd2 && offered_older_width > 9'd3;
+
   always_comb begin
-    if (offered_width > offered_older_width && offered_width < {6'd0, offered_stored_words}) begin
+    if (offered_skip) begin
+      offered_preload = 3'd5;
+    end else if (offered_width > offered_older_width && offered_width < {6'd0, offered_stored_words}) begin
       offered_preload = offered_width[2:0];
     end else if (offered_extra_word && {1'b0, offered_width} + 10'd1 < {1'b0, offered_older_width}
                  && {1'b0, offered_width} + 10'd1 < {7'd0, offered_stored_words}) begin
@@ -82,11 +94,13 @@ module sst_seam_buffer (
     next_last_word <= offered_last_word;
     next_extra_word <= offered_extra_word;
     next_preload <= offered_preload;
+    next_skip <= offered_skip;
     next_row <= offered_row;
     next_word <= offered_word;
     next_active <= offered_older_width != 9'd0 && !(offered_row && offered_word > offered_last_word);
     if (header_accept) begin
       swath_last_word <= next_last_word;
+      swath_skip <= next_skip;
       extra_word <= next_extra_word;
       row_last_word <= newer_width[7:0] - 8'd1;
       stored_last_word <= older_width - 9'd1;
@@ -99,7 +113,12 @@ module sst_seam_buffer (
   logic       preload_write;
 
   assign band_index = band_row ? {1'b0, newer_width} + {2'd0, band_word} : {2'd0, band_word};
-  assign preload_write = band_valid && band_bottom && band_index < 10'(PRELOAD_WORDS);
+  logic       second_row_write;
+  logic [2:0] preload_index;
+
+  assign second_row_write = band_row && newer_width > 9'd3 && band_word < 8'd2;
+  assign preload_write = band_valid && band_bottom && (band_index < 10'(PRELOAD_WORDS) || second_row_write);
+  assign preload_index = second_row_write ? {2'b10, band_word[0]} : band_index[2:0];
 
   // PREFETCH
   // Each row is read up to word W - 1, and up to word W when the stored band
@@ -236,10 +255,10 @@ module sst_seam_buffer (
   // cycles after the write, and lands in its own FIFO entry. The bank is
   // kept, because a header may swap the roles meanwhile.
   logic       through_pending;
-  logic [1:0] through_entry;
+  logic [2:0] through_entry;
   logic       through_bank0;
   logic       preload_landing;
-  logic [1:0] preload_entry;
+  logic [2:0] preload_entry;
   logic       preload_bank0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -253,7 +272,7 @@ module sst_seam_buffer (
   end
 
   always_ff @(posedge clk) begin
-    through_entry <= band_index[1:0];
+    through_entry <= preload_index;
     through_bank0 <= !newer_set;
     preload_entry <= through_entry;
     preload_bank0 <= through_bank0;
@@ -275,11 +294,7 @@ module sst_seam_buffer (
     logic entry_write;
     logic entry_preload;
 
-    if (entry < PRELOAD_WORDS) begin : g_preload
-      assign entry_preload = preload_landing && preload_entry == 2'(entry);
-    end else begin : g_fetch_only
-      assign entry_preload = 1'b0;
-    end
+    assign entry_preload = preload_landing && preload_entry == 3'(entry);
 
     assign entry_write = entry_preload || (capture_valid && write_pointer == 3'(entry));
 
@@ -297,7 +312,17 @@ module sst_seam_buffer (
     assign fifo_word[entry] = word;
   end
 
-  assign read_pointer_next = read_pointer == 3'(FIFO_DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+  function automatic logic [2:0] entry_after(input logic [2:0] entry, input logic skip);
+    if (skip && entry == 3'd2) begin
+      return 3'd4;
+    end else if (skip && entry == 3'd5) begin
+      return 3'd3;
+    end else begin
+      return entry == 3'(FIFO_DEPTH - 1) ? 3'd0 : entry + 3'd1;
+    end
+  endfunction
+
+  assign read_pointer_next = entry_after(read_pointer, swath_skip);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,7 +330,7 @@ module sst_seam_buffer (
       read_pointer <= 3'd0;
       count <= 3'd0;
     end else if (header_accept) begin
-      write_pointer <= next_preload;
+      write_pointer <= next_skip ? 3'd3 : next_preload;
       read_pointer <= 3'd0;
       count <= next_preload;
     end else begin
@@ -313,7 +338,7 @@ module sst_seam_buffer (
         write_pointer <= write_pointer == 3'(FIFO_DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop_count == 2'd2) begin
-        read_pointer <= read_pointer_next == 3'(FIFO_DEPTH - 1) ? 3'd0 : read_pointer_next + 3'd1;
+        read_pointer <= entry_after(read_pointer_next, swath_skip);
       end else if (pop_count == 2'd1) begin
         read_pointer <= read_pointer_next;
       end
