@@ -67,7 +67,18 @@ module sst_seam_buffer (
   // The stored band's first words, in write order, match the new swath's
   // read order up to the first row end at which the two widths differ.
   // Words past the stored band are masked, so any content matches there.
+  // At most five words are preloaded, so the first read lies in row 1 only
+  // for a width below eight words, and that case is worked out on three bits.
+  logic       offered_small;
+  logic       offered_narrow;
+  logic [8:0] offered_older_less_one;
+  logic [2:0] offered_small_last;
+  logic [2:0] offered_small_word;
+
   assign offered_stored_words = offered_older_width > 9'd1 ? 3'(PRELOAD_WORDS) : {offered_older_width[1:0], 1'b0};
+  assign offered_small = offered_width[8:3] == 6'd0;
+  assign offered_narrow = offered_small && offered_width[2:0] < offered_stored_words;
+  assign offered_older_less_one = offered_older_width - 9'd1;
 
   // A swath of two words after a band of four or more reads the preloaded
   // entries 0, 1, 2, 4 and 5 in that order, and the one word left into
@@ -77,18 +88,20 @@ module sst_seam_buffer (
   always_comb begin
     if (offered_skip) begin
       offered_preload = 3'd5;
-    end else if (offered_width > offered_older_width && offered_width < {6'd0, offered_stored_words}) begin
+    end else if (offered_width > offered_older_width && offered_narrow) begin
       offered_preload = offered_width[2:0];
-    end else if (offered_extra_word && {1'b0, offered_width} + 10'd1 < {1'b0, offered_older_width}
-                 && {1'b0, offered_width} + 10'd1 < {7'd0, offered_stored_words}) begin
+    end else if (offered_extra_word && offered_width < offered_older_less_one && offered_small
+                 && offered_stored_words != 3'd0 && offered_width[2:0] < offered_stored_words - 3'd1) begin
       offered_preload = offered_width[2:0] + 3'd1;
     end else begin
       offered_preload = offered_stored_words;
     end
   end
 
-  assign offered_row = {6'd0, offered_preload} > offered_last_word;
-  assign offered_word = offered_row ? {6'd0, offered_preload} - offered_last_word - 9'd1 : {6'd0, offered_preload};
+  assign offered_small_last = offered_extra_word ? offered_width[2:0] : offered_width[2:0] - 3'd1;
+  assign offered_row = offered_small && offered_preload > offered_small_last;
+  assign offered_small_word = offered_preload - offered_small_last - 3'd1;
+  assign offered_word = offered_row ? {6'd0, offered_small_word} : {6'd0, offered_preload};
 
   always_ff @(posedge clk) begin
     next_last_word <= offered_last_word;
@@ -97,7 +110,7 @@ module sst_seam_buffer (
     next_skip <= offered_skip;
     next_row <= offered_row;
     next_word <= offered_word;
-    next_active <= offered_older_width != 9'd0 && !(offered_row && offered_word > offered_last_word);
+    next_active <= offered_older_width != 9'd0 && !(offered_row && offered_small_word > offered_small_last);
     if (header_accept) begin
       swath_last_word <= next_last_word;
       swath_skip <= next_skip;
@@ -322,16 +335,16 @@ module sst_seam_buffer (
     end
   endfunction
 
-  assign read_pointer_next = entry_after(read_pointer, swath_skip);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
+      read_pointer_next <= 3'd1;
       count <= 3'd0;
     end else if (header_accept) begin
       write_pointer <= next_skip ? 3'd3 : next_preload;
       read_pointer <= 3'd0;
+      read_pointer_next <= 3'd1;
       count <= next_preload;
     end else begin
       if (capture_valid) begin
@@ -339,8 +352,10 @@ module sst_seam_buffer (
       end
       if (pop_count == 2'd2) begin
         read_pointer <= entry_after(read_pointer_next, swath_skip);
+        read_pointer_next <= entry_after(entry_after(read_pointer_next, swath_skip), swath_skip);
       end else if (pop_count == 2'd1) begin
         read_pointer <= read_pointer_next;
+        read_pointer_next <= entry_after(read_pointer_next, swath_skip);
       end
       count <= count + {2'd0, capture_valid} - {1'b0, pop_count};
     end
