@@ -94,7 +94,7 @@ The bridging seam joins two 256-word swaths. Pixel 0 of bottom beat *k* of the o
 Mutants and coverage
 --------------------
 
-signoff draws 30 mutants over all modules and 20 in control logic. We ran ``signoff run signoff/hosta_sst.toml --only bench,coverage,mutants`` on the twelve runs before the cases ``bridging_seam``, ``few_records``, ``access_in_core_reset``, ``header_after_last`` and ``narrower_swath`` were chained in. Coverage and mutants have not been run with them. The bench catches 29 of 30 mutants and 17 of the 20 in control logic, and coverage reaches 99.5% of lines and 99.0% of branches. The same draw left 24 of 30 before the ``pairs`` run and the release and walk checks were added:
+signoff draws 30 mutants over all modules and 20 in control logic. We ran ``signoff run signoff/hosta_sst.toml --only lock,design,bench,coverage,mutants`` on the twelve runs above and the RTL of commit a4e15fa. The bench catches 27 of 30 mutants and 18 of the 20 in control logic (one set aside by signoff), and coverage reaches 99.70% of lines and 99.44% of branches. On the RTL before the register-port and seam-buffer changes the same command gave 29 of 30 and 17 of 20, and the draw left 24 of 30 before the ``pairs`` run and the release and walk checks were added:
 
 * ``pairs`` catches the two duplicate compare bits of ``sst_compare`` and a stored-label bit of the recent-window compare in ``sst_union_queue``.
 * ``reset_cfg`` catches ``scan_mode`` stuck low in the register port's reset synchronizer.
@@ -103,7 +103,9 @@ signoff draws 30 mutants over all modules and 20 in control logic. We ran ``sign
 The survivors, each with the reason no run catches it:
 
 * The clock gate of one union queue entry with its clock inverted. No input sequence shows it at the block's ports while ``scan_en`` is low, as argued below.
-* In control logic: a read enable of one seam macro stuck high, the comparator's first valid flag without its reset, and the engine's hop limit (``LOOP``). The flag is cleared by the clock while the reset is held, and no legal stream reaches the hop limit after the sweep. We have not traced why the extra seam reads never reach a port.
+* The first stage of the ``clk_cfg`` synchronizer of ``rst_core_n`` without its reset. The second stage still clears as the reset asserts, so the acknowledge synchronizer is cleared as before, and it is released one ``clk_cfg`` cycle earlier. The core's own reset synchronizer and its request synchronizer take longer than that after the release, so no acknowledge can cross in that cycle.
+* The seam-end term of ``resolve_made_due`` in ``sst_input`` stuck at 0. In the cycle that a beat takes the input side to its idle state, a seam end can only come from an ``ORDER`` fault with ``tlast``. The mutant then lets a header into the skid buffer a cycle earlier, where it waits for the resolve. The interface note allows exactly that after an ``ORDER`` fault, so a bench check on it would test the RTL rather than the interface.
+* In control logic: the comparator's first valid flag without its reset, and the engine's hop limit (``LOOP``). The flag is cleared by the clock while the reset is held, and no legal stream reaches the hop limit after the sweep.
 
 Entry clock gate mutant
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -576,3 +576,73 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - as R32 up to the route stage
      - as R32
      - r32
+   * - R34a
+     - afab1c9, clean clone (``make signoff``)
+     - tree stage; stopped for b128b9e
+     - +0.040 after the tree
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - r34
+   * - R34b
+     - b128b9e, clean clone (``make signoff``)
+     - tree stage; stopped for a2d6095
+     - -1.406 after the tree
+     - -132.314
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - r34
+   * - R34c
+     - a2d6095, clean clone (``make signoff``)
+     - first global route; stopped
+     - -25.341 at the first global route
+     - -13,360.1
+     - not recorded
+     - 62,997 (first route)
+     - not run
+     - not recorded
+     - r34
+   * - R34d
+     - 0bcd626, clean clone (``make signoff``)
+     - second global route; stopped
+     - +0.082 after the tree, -11.577 at the first global route, -13.558 at the second
+     - -789.6 first route
+     - not recorded
+     - 1,902 (first route), 17,023 (second)
+     - not run
+     - not recorded
+     - r34
+   * - X1 to X5
+     - diagnostic variants of 0bcd626 and a4e15fa (``runs/r34.rst``), ``make build/hosta_sst/6_1_repaired.odb``
+     - first global route; stopped
+     - -2.981 (X3) to -34.230 (X4) at the first global route
+     - not recorded
+     - not recorded
+     - 0 (X2), 105 (X3), 4,007 (X1), 12,458 (X5), 24,299 (X4)
+     - not run
+     - not recorded
+     - r34
+   * - R34e
+     - e5ca902, clean clone (``make signoff``)
+     - first global route; stopped
+     - -1.276 after the tree, -47.176 at the first global route
+     - -18,054.0 first route
+     - not recorded
+     - 54,196 (first route)
+     - not run
+     - not recorded
+     - r34
+   * - R34f
+     - a4e15fa, clean clone (``make signoff``)
+     - first global route; stopped
+     - -0.031 after the tree, -33.600 at the first global route
+     - -9,862.8 first route
+     - not recorded
+     - 27,633 (first route)
+     - not run
+     - not recorded
+     - r34

@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Routed layout of run R32 after its two ECO rounds](runs/r32-routed.png)
 
-**Status: not signed off.** The latest release run is R32 (`runs/r32.rst`): `make signoff` in a clean clone of commit f61e87d, every level to GDS, both ECO rounds, the views, the sign-off command on both configurations and the project's own scripts, from the files of that one commit. Signoff gives SIGNOFF OPEN: it fails only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence pass, and so do the project's own scripts, the clock and floorplan checks with the density misses listed. The current commit's flow differs from f61e87d only in running the tree stage's mirroring in a process of its own (9b8e1e0), which ends the two-layout split of earlier runs; R33, a clean run of 9b8e1e0, wrote R32's databases byte for byte up to the route stage and was stopped there, so its ECO, views and sign-off did not run. Every miss stands in `signoff/pending` with its figure. Release 1.0 (R29, bb9f663) read -0.924 ns and 8 and 7 pins.
+**Status: not signed off, and the current RTL has no layout.** The RTL changed after the latest release run, R32 (`runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it. Laid out with the flow of R32, its first global route overflows 27,633 times (R34f, `runs/r34.rst`), against 5 for the RTL before, because the placement stage's repair and legalization spread the design around the larger seam buffer; the cause is not yet found, and no layout of the current RTL has been routed or signed off. The layout figures below are R32's, of the RTL before these changes. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
 
 ## RTL freeze and outline
 
@@ -16,6 +16,9 @@ Changes after the freeze:
 |---|---|
 | Union queue: a routed stage after the counted beat, last-four selects held as pixel flags, separate filter compares for the counted beat and the recent pairs | Setup failed after routing (R08, -2.650 ns) on the compaction and on `held_mask` logic of 36 to 39 levels, which had passed at placement (+0.115 ns in R06) |
 | Resolver: a found stage between the table read and the held entry | The walk set compare drove the 84-register held load in one cycle and led the failing paths after the tree (R08) |
+| Register port: the acknowledge synchronizer is also cleared by a `clk_cfg` synchronizer of `rst_core_n` (afab1c9) | An access whose acknowledge was crossing when the core reset asserted was acknowledged during the reset and lost (bench case `access_in_core_reset`) |
+| Input side: a beat that makes a resolve due holds the next header in its own cycle (afab1c9) | A header offered just after a last swath's final beat was taken before that swath's resolve (case `header_after_last`) |
+| Seam buffer: the first four words of each bottom band, and for a band of four words or more its second row's first two, are written through the macros into the prefetch FIFO; the FIFO holds six words; the swath geometry is registered from the header at the port (afab1c9 to a4e15fa) | A swath with fewer than three records after another, and a swath narrower than the stored band, lost one to three cycles at the port (cases `few_records`, `narrower_swath`) |
 
 The outline at the freeze:
 
@@ -30,7 +33,7 @@ The outline at the freeze:
 
 ## Targets against results
 
-Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. "R32" is `make signoff` in a clean clone of commit f61e87d (01:19 to 06:11, beside other runs); R33, a clean clone of 9b8e1e0, wrote the same databases byte for byte up to the route stage (`runs/r32.rst`). "R29" is `make signoff` in a clean clone of commit bb9f663 (14:53 to 19:03), release 1.0. "R26" is `make signoff` in a clean clone of commit baf1a9b, the release before the ECO changes of 4149e2d, 15b6361 and 4a0de43; it gave R25f's figures to the last digit (R25f: `make signoff` of 56df8b7 from R25's route stage, the same flow). "R25r" is the sign-off of R25's route-stage layout without the ECO. R08 ran the netlist of commit 58d7255, R12 to R33 that of commit de89a5e.
+The bench, coverage and mutant figures are of the current RTL (commit a4e15fa); the layout figures are of the RTL before the changes above, which R12 to R33 ran. Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. "R32" is `make signoff` in a clean clone of commit f61e87d (01:19 to 06:11, beside other runs); R33, a clean clone of 9b8e1e0, wrote the same databases byte for byte up to the route stage (`runs/r32.rst`). "R29" is `make signoff` in a clean clone of commit bb9f663 (14:53 to 19:03), release 1.0. "R26" is `make signoff` in a clean clone of commit baf1a9b, the release before the ECO changes of 4149e2d, 15b6361 and 4a0de43; it gave R25f's figures to the last digit (R25f: `make signoff` of 56df8b7 from R25's route stage, the same flow). "R25r" is the sign-off of R25's route-stage layout without the ECO. R08 ran the netlist of commit 58d7255, R12 to R33 that of commit de89a5e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,10 +44,10 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | Macro clock lead | 0.3 to 0.6 ns before the capture registers | passes, 0.359 to 0.467 ns at all ten macro clock pins (R29: 0.359 to 0.471 ns; R25r: 0.284 to 1.132 ns) | R32, `scripts/check_clocks.tcl` |
 | Clock slew at typical | <= 150 ps | passes, 139.64 ps worst (R29: 139.96 ps; R24: 157.11 ps at 6 pins) | R32 |
 | Port skew, `clk_core` | <= 0.5 ns | passes, 0.406 ns at slow (`u_input.s_axis_pix_tready_reg`), 0.326 ns at typical, 0.265 ns at fast (R29: 0.415 ns at slow; R26: 0.568 ns) | R32 |
-| Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000 | bench `workload` |
-| Union service (`union_interval`) | <= 4.0 cycles | 4.000 | bench `workload` |
+| Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000; every swath of the cases `narrower_swath` and `few_records` at one beat a cycle from its header to `tlast` | bench `workload` and the cases |
+| Union service (`union_interval`) | <= 4.0 cycles, any kind of union | missed: 4.500 on a bridging seam, where every second union links two newer roots after a hop (5 cycles in the merger); 4.000 on the root-root backlog | bench `workload` with `bridging_seam` |
 | Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
-| Size | about 31,000 cells, 8 macros | 32,986 logic cells (signoff's count; 33,016 at synthesis), 8 macros | R32 |
+| Size | about 31,000 cells, 8 macros | 32,986 logic cells (signoff's count; 33,016 at synthesis), 8 macros; the current RTL synthesizes to 34,361 logic cells and 518,916 um2 (R32's RTL: 502,886 um2) | R32, R34f |
 | Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts; 687,275 um2 of cells on the final layout | R08, R16, R32 |
 | Local density | below 65% in every region | 65.3% centre column and 66.5% west band inner end at global placement (R16); on the final layout input fence 73.5%, resolve fence 67.0%, merge fence 66.0%, bank 1 fence 65.4%, seam fence 66.0%, centre column 78.6%, west band inner end 82.3%, east band inner end 70.9%, north-west channel 65.4% (`scripts/check_floorplan.tcl`) | R16, R32 |
 | Global-route overflow | 0 | 41 in the congestion map after the third route (36 gcells) | R32 |
@@ -54,8 +57,8 @@ Each figure names the run that made it; the runs and their commits are in `runs/
 | Static IR drop | <= 2% per rail | passes, 0.103% (feed points of an assumed chip grid) | R32 |
 | DRC, LVS | clean | the kit's DRC deck clean (862 rules), LVS clean (80,630 instances, 44,004 nets) | R32 |
 | Power, workload | recorded | 29.95 mW | R32 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 control | R32 |
-| Coverage | 90% lines and branches | 99.68% lines, 99.22% branches | R32 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 control (R32's RTL: 29 and 17) | `signoff run --only lock,design,bench,coverage,mutants` on a4e15fa |
+| Coverage | 90% lines and branches | 99.70% lines, 99.44% branches (R32's RTL: 99.68% and 99.22%) | the same run |
 | Gate simulation, IHP netlists | all runs pass | 24 of 24 (synthesized and final netlists) | R32 |
 | Equivalence, RTL against final netlist | proved | passes: 164 of 164 outputs and 4,739 of 4,739 registers proved equal | R32 |
 | Scan shift, every chain of the final netlist | passes | 9 chains (581 and 582 flops, 86 on `clk_cfg`), pass; the broken copies are rejected | R32, `tests/scan` |
@@ -88,6 +91,12 @@ After R31 (`runs/r32.rst`):
 * Two layouts from one set of files: found and fixed (9b8e1e0). The tree stage's `optimize_mirroring`, run in the process that had just legalized the repair's cells, mirrored one register (`u_resolve.buffer[2][55]_reg`) in seven of nine runs from one input and left it in two, with the database before it the same in every run; every route after it differed. It now runs in a process of its own (`flow/mirror.tcl`), where it gave one result in every run, and the tree stage's database came out byte for byte as R32's in five stage runs and in R33, a clean run of 9b8e1e0 whose databases equal R32's up to the route stage.
 * Placement trials against the west band's packed inner end, each judged at the first global route: a partial placement blockage stops the placer beside the fences (it counts the blockage into every fence: GPL-0301); timing-driven placement stops on RSZ-2008 on nets of 20 to 491 loads, and with those nets kept from the resizer it gave 41,729 overflows (kept buffers) or 1,311 (virtual resizing) against 34, and -24.3 or -11.7 ns against -3.6 ns. None was adopted.
 * R32, `make signoff` in a clean clone of f61e87d (the long-net split through both ECO rounds), gave SIGNOFF OPEN with 27 checks passed, and the project's own scripts passed. It ran R29's layout to the digit up to the route stage. Its ECO round 1 left 10 router markers among the union queue's packed cells in the centre column and beside the west band's listed hot spot (as R31 did), so the round was given up and run again with them as hot spots, which held more nets and cost slack: setup in `func` -1.005 ns (R29: -0.924 ns) on the same path. The long-net split brought slew and capacitance at slow from 8 and 7 pins to 6 and 1; what is left is `wire13533`, a net that each round's own repair changes and the split therefore leaves, and seam bank 1's `A_DIN[50]` and `A_DIN[46]`, single-load nets whose buffer beside the driver leaves the wire to the macro as long as before (2 slew pins at typical and at fast). These are the next changes to the step; neither was tried.
+
+After R32 (`runs/r34.rst`):
+
+* Register port, header hold and seam buffer: changed as listed under "RTL freeze and outline", each with a bench case that fails on the RTL before. The union service target is stated without a condition on the kind of union, and its miss on a bridging seam is listed.
+* Layout of the changed RTL: not done. Every netlist with the complete seam buffer change overflowed the first global route (1,902 to 62,997 overflows) where R32's netlist gives 5; with the capture bypass and the sixth FIFO word taken out it gave 105 (X3), but then narrow swaths lose cycles. On R34f the placement stage's repair and legalization move the cells 7.3 um on average (1.6 um in X3) and the FIFO's nets grow fourfold. A seam fence packed at 70% instead of 60% (X5) halved the overflow to 12,458. The next steps are in the record.
+* Floorplan check: a listed miss now stands only under its own whole subject and at a figure no better than the listed one (`scripts/check_floorplan.tcl`), with two bad pending files that must fail in `make check-floorplan-bad`. The electrical pending rows name slew and capacitance only.
 
 ## Release 1.1
 
