@@ -92,6 +92,31 @@ proc adopt_new_cells {{closed {}}} {
     }
   }
   puts "PLACE adopted $adopted new cells into regions"
+
+  # A cell that a fence adopts from over a macro stays outside the fence
+  # until legalization. The legalizer's search then fails for it, and its
+  # fallback packs the whole group against both ends of the fence (R34f: the
+  # seam fence's middle left at 12 to 35%). Every group cell is therefore
+  # moved inside its fence first.
+  set pulled 0
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    if {$group eq "NULL"} {
+      continue
+    }
+    set fence [lindex [$region getBoundaries] 0]
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      set inside_x [expr {min(max($x, [$fence xMin]), [$fence xMax] - ([$box xMax] - [$box xMin]))}]
+      set inside_y [expr {min(max($y, [$fence yMin]), [$fence yMax] - ([$box yMax] - [$box yMin]))}]
+      if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr pulled
+      }
+    }
+  }
+  puts "PLACE moved $pulled group cells inside their fences"
 }
 
 # LEGALIZATION

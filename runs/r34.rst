@@ -87,7 +87,16 @@ Where the wire comes from, on R34f against X3:
 * The placement stage's design repair and legalization move the cells by 7.3 um on average (at most 248.8 um), against 1.6 um (105.8 um) in X3 and 1.5 um in L0. After it, the FIFO-driven nets measure 66,375 um against 17,086 um, the other seam buffer nets 318,968 um against 186,799 um, and the whole design 3.23 m against 2.90 m after the tree.
 * The seam fence is sized from its group's area at 60%, and grew from 111 um to 135 um wide into the centre column. At placement the west band's inner end read 80.7% against 76.4%, and the centre column 73.2% against 71.4%. X5 kept the fence at 116 um (70%), and the legalization still moved cells by 5.5 um on average, with 12,458 overflows.
 
-So the six-word FIFO's cells do not fit where the legalizer must put them after repair, and the design around them spreads. Which cells it moves, and why repair adds them there, was not traced. The next steps are to list the cells that the placement stage's legalization moves by more than 20 um in R34f, and to try a placement of the FIFO entries beside the comparator's first stage rather than over the fence's full height. Neither was tried.
+The placement stage's steps were replayed one by one on R34f's global placement, with the cell area measured in 100 um bins of the seam fence's height:
+
+.. code-block:: text
+
+   y (um)                    0  100  200  300  400  500  600  700  800  900 1000 1100
+   after the port buffers   32   75   69   65   62   58   66   65   57   46   70   77
+   after repair_design      35   84   73   68   65   61   69   68   60   49   74   81
+   after legalization       36   84   98   92   78   12   35   24   80   86   85   84
+
+Before the legalization only seam cells stand in the fence's middle (1,451 cells between y 500 and 800 um, all placed, none fixed), and the rows there are whole. The legalization moves them out to both ends of the fence, at the flow's displacement limit and at the default alike (7.3 um on average, 248.8 um at most), and leaves the middle at 12 to 35%. The legalization alone on the global placement, without the repair, moves nothing. So the spreading is the legalizer's handling of the seam group after repair, not a lack of room: the fence holds its cells at 60%. Why it empties the middle was not found. The next steps are to legalize the seam group on its own before the central cells, or with the repair's new cells kept out of the group, and to see whether the eviction follows the sixth FIFO word. Neither was tried.
 
 The RTL at a4e15fa is functionally complete: the bench passes (16 of 16 items), coverage reads 99.70% of lines and 99.44% of branches, and the bench catches 27 of 30 mutants and 18 of 20 in control logic. It has no layout, so R32 remains the latest layout, of the RTL before these changes.
 
