@@ -297,7 +297,10 @@ set input_length [expr {$group_area(input) / $region_density / $west_height}]
 set seam_llx [expr {[lindex $macro_box(south_west) 2] + $halo}]
 set seam_lly [lindex $channel_box(south_west) 1]
 set seam_ury [lindex $channel_box(north_west) 3]
-set seam_width [expr {$group_area(seam) / $region_density / ($seam_ury - $seam_lly)}]
+# The seam group is mostly FIFO and capture registers, and is packed
+# denser, so that its fence does not take the centre column's rows.
+set seam_density 0.70
+set seam_width [expr {$group_area(seam) / $seam_density / ($seam_ury - $seam_lly)}]
 set resolve_length [expr {$group_area(resolve) / $region_density / $east_height}]
 
 set regions [list \
