@@ -8,7 +8,7 @@ The RTL changed after R32 in four places, each with a bench case that fails on t
 * The seam buffer preloads the first words of every bottom band into its prefetch FIFO through the macros' write-through, and reads on after them, so a swath with few records loses no cycle (afab1c9 to a4e15fa).
 * The FIFO holds six words, so a swath narrower than the stored band loses no cycle at a row end that pops two words, and a two-word swath after a band of four words or more reads its second row from preloaded entries 4 and 5.
 
-No run of this record reached detailed routing, so there is no layout picture and no sign-off. Every run below is ``make signoff`` or ``make build/hosta_sst/6_1_repaired.odb`` in a clean clone on one machine (15 cores), stopped at or after the first global route. L0 replays the release netlist of d5fee91 with the same flow.
+No run of this record reached a routed layout, so there is no layout picture and no sign-off. Every run below is ``make signoff`` or ``make build/hosta_sst/6_1_repaired.odb`` in a clean clone on one machine (15 cores), stopped at or after the first global route. L0 replays the release netlist of d5fee91 with the same flow.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,23 @@ The placement stage's steps were replayed one by one on R34f's global placement,
    after repair_design      35   84   73   68   65   61   69   68   60   49   74   81
    after legalization       36   84   98   92   78   12   35   24   80   86   85   84
 
-Before the legalization only seam cells stand in the fence's middle (1,451 cells between y 500 and 800 um, all placed, none fixed), and the rows there are whole. The legalization moves them out to both ends of the fence, at the flow's displacement limit and at the default alike (7.3 um on average, 248.8 um at most), and leaves the middle at 12 to 35%. The legalization alone on the global placement, without the repair, moves nothing. So the spreading is the legalizer's handling of the seam group after repair, not a lack of room: the fence holds its cells at 60%. Why it empties the middle was not found. The next steps are to legalize the seam group on its own before the central cells, or with the repair's new cells kept out of the group, and to see whether the eviction follows the sixth FIFO word. Neither was tried.
+Before the legalization only seam cells stand in the fence's middle (1,451 cells between y 500 and 800 um, all placed, none fixed), and the rows there are whole. The legalization moves them out to both ends of the fence, at the flow's displacement limit and at the default alike (7.3 um on average, 248.8 um at most), and leaves the middle at 12 to 35%. The legalization alone on the global placement, without the repair, moves nothing. So the spreading is the legalizer's handling of the seam group after repair, not a lack of room: the fence holds its cells at 60%. The cause and the fix follow.
 
 The RTL at a4e15fa is functionally complete: the bench passes (16 of 16 items), coverage reads 99.70% of lines and 99.44% of branches, and the bench catches 27 of 30 mutants and 18 of 20 in control logic. It has no layout, so R32 remains the latest layout, of the RTL before these changes.
+
+The fix and its runs
+--------------------
+
+Eleven repair buffers over seam bank 1 had been adopted by the seam fence while they still stood outside it. The legalizer's search failed for them, and its fallback packed the whole group against both ends of the fence. ``adopt_new_cells`` now moves every group cell inside its fence before the legalization (8382cf5). Replayed on R34f's repaired placement, it moved 408 cells inside, the legalization moved the cells 1.3 um on average, and the fence's middle kept 61 to 69%.
+
+* R35, ``make signoff`` of 8382cf5: +0.052 ns after the tree, and 1,495 overflows at the first global route (-11.644 ns). The overflow lay in the south band between the seam and record macros, mostly on the capture registers' and the comparator's nets. It grew to 2,080 after the first repair, 11,631 at the second route and 13,418 after its repair, so the run was stopped.
+* X6, 8382cf5 with the seam fence packed at 70% (116 um wide in place of 135 um, so the centre column keeps its rows): +0.073 ns after the tree, and 56 overflows and -2.621 ns at the first global route (R32: 34 and -3.578 ns). It gave 70 after the first repair, 182 at the second route with -2.168 ns, 169 after its repair with +0.060 ns on the estimate, and 1,015 at the third route. The jump at the third route came after a repair that changed little (107 cells resized, 19 buffers, 0.3 um average legalization), and its cause was not looked for.
+* R36 was ``make signoff`` of dbb1522 (the 70% fence) in the project's own checkout. Its stages up to the global-route repair were copied from X6, which ran the same files, and were not run again, so R36 started at the antenna stage. That stage's diode legalization stopped on DPL-0036, and the stage reported -12.866 ns on global-route parasitics, with 1,015 overflows in 557 gcells. The run was stopped before detailed routing, because the design was far from that stage's entry condition.
+
+R36's congestion map after the third route (overflow in yellow, orange and red; macros green, fences blue). The overflow sits at the inner east corners of seam banks 0 and 1 and across the west band's inner end between them. That is the comparator and union-queue area, which R32 already packed to 82%. Routes spill from there over the macro corners, where capacity is zero (717 of the 1,015 overflows).
+
+.. image:: r36-congestion.png
+   :alt: R36 congestion map after the third global route
 
 Lines from the reports:
 

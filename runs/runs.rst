@@ -646,3 +646,33 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - not run
      - not recorded
      - r34
+   * - R35
+     - 8382cf5, ``make signoff`` in the project's checkout
+     - second global route; stopped
+     - +0.052 after the tree, -11.644 at the first global route
+     - -1,309.0 first route
+     - not recorded
+     - 1,495 (first route), 2,080 after repair, 11,631 (second route), 13,418 after its repair
+     - not run
+     - not recorded
+     - r34
+   * - X6
+     - 8382cf5 with the seam fence at 70% (as dbb1522), ``make build/hosta_sst/6_1_repaired.odb``
+     - global-route repair stage
+     - +0.073 after the tree, -2.621 at the first global route, -2.168 at the second
+     - -940.4 first route
+     - not recorded
+     - 56, 70, 182, 169, 1,015 (routes and repairs in turn)
+     - not run
+     - not recorded
+     - r34
+   * - R36
+     - dbb1522, ``make signoff`` in the project's checkout from X6's stages
+     - antenna stage (diode legalization stopped on DPL-0036); stopped
+     - -12.866 on global-route parasitics
+     - -579.1
+     - not recorded
+     - 1,015 in 557 gcells
+     - not run
+     - not recorded
+     - r34

@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Routed layout of run R32 after its two ECO rounds](runs/r32-routed.png)
 
-**Status: not signed off, and the current RTL has no layout.** The RTL changed after the latest release run, R32 (`runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it. Laid out with the flow of R32, its first global route overflows 27,633 times (R34f, `runs/r34.rst`), against 5 for the RTL before, because the placement stage's legalization after repair empties the middle of the seam fence and spreads the design around it; why it does so is not yet found, and no layout of the current RTL has been routed or signed off. The layout figures below are R32's, of the RTL before these changes. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
+**Status: not signed off, and the current RTL has no layout.** The RTL changed after the latest release run, R32 (`runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it. Laid out with the flow of R32, its first global route overflowed 27,633 times (R34f, `runs/r34.rst`), against 5 for the RTL before, because the placement stage's legalization after repair emptied the middle of the seam fence and spread the design around it. That came from repair buffers that the fence adopted while they stood outside it, and the flow now moves them in (8382cf5); with the seam fence also packed at 70% (dbb1522) the first global route gives 56 overflows (X6). No layout of the current RTL has yet been routed or signed off. The layout figures below are R32's, of the RTL before these changes. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
 
 ## RTL freeze and outline
 
@@ -95,7 +95,7 @@ After R31 (`runs/r32.rst`):
 After R32 (`runs/r34.rst`):
 
 * Register port, header hold and seam buffer: changed as listed under "RTL freeze and outline", each with a bench case that fails on the RTL before. The union service target is stated without a condition on the kind of union, and its miss on a bridging seam is listed.
-* Layout of the changed RTL: not done. Every netlist with the complete seam buffer change overflowed the first global route (1,902 to 62,997 overflows) where R32's netlist gives 5; with the capture bypass and the sixth FIFO word taken out it gave 105 (X3), but then narrow swaths lose cycles. On R34f the placement stage's legalization after repair empties the middle of the seam fence (12 to 35% between y 500 and 800 um, from 61 to 69%) and packs its ends to 92 to 98%, which moves the cells 7.3 um on average (1.6 um in X3) and makes the FIFO's nets four times longer; the legalization alone, without the repair, moves nothing. A seam fence packed at 70% instead of 60% (X5) cut the overflow to 12,458. The next steps are in the record.
+* Layout of the changed RTL: not done. Every netlist with the complete seam buffer change overflowed the first global route (1,902 to 62,997 overflows) where R32's netlist gives 5; with the capture bypass and the sixth FIFO word taken out it gave 105 (X3), but then narrow swaths lose cycles. On R34f the placement stage's legalization after repair empties the middle of the seam fence (12 to 35% between y 500 and 800 um, from 61 to 69%) and packs its ends to 92 to 98%, which moves the cells 7.3 um on average (1.6 um in X3) and makes the FIFO's nets four times longer; the legalization alone, without the repair, moves nothing. A seam fence packed at 70% instead of 60% (X5) cut the overflow to 12,458. The cause was eleven repair buffers over seam bank 1 that the seam fence adopted while they stood outside it: the legalizer's search failed for them and its fallback packed the whole group. `adopt_new_cells` now moves every group cell inside its fence (8382cf5). With that fix and the seam fence at 70% (dbb1522), X6 read 56 overflows and -2.621 ns at the first global route, 182 at the second and 1,015 at the third. R36, `make signoff` of dbb1522 started from X6's stages, reached the antenna stage with those 1,015 overflows at the inner east corners of seam banks 0 and 1 and across the west band's inner end (-12.866 ns on global-route parasitics), and was stopped before detailed routing. The next step is to keep that junction's routing within capacity through the later global-route repairs; the record has the congestion map.
 * Floorplan check: a listed miss now stands only under its own whole subject and at a figure no better than the listed one (`scripts/check_floorplan.tcl`), with two bad pending files that must fail in `make check-floorplan-bad`. The electrical pending rows name slew and capacitance only.
 
 ## Release 1.1
