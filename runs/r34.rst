@@ -109,6 +109,8 @@ Eleven repair buffers over seam bank 1 had been adopted by the seam fence while 
 * X6, 8382cf5 with the seam fence packed at 70% (116 um wide in place of 135 um, so the centre column keeps its rows): +0.073 ns after the tree, and 56 overflows and -2.621 ns at the first global route (R32: 34 and -3.578 ns). It gave 70 after the first repair, 182 at the second route with -2.168 ns, 169 after its repair with +0.060 ns on the estimate, and 1,015 at the third route. The jump at the third route came after a repair that changed little (107 cells resized, 19 buffers, 0.3 um average legalization), and its cause was not looked for.
 * R36 was ``make signoff`` of dbb1522 (the 70% fence) in the project's own checkout. Its stages up to the global-route repair were copied from X6, which ran the same files, and were not run again, so R36 started at the antenna stage. That stage's diode legalization stopped on DPL-0036, and the stage reported -12.866 ns on global-route parasitics, with 1,015 overflows in 557 gcells. The run was stopped before detailed routing, because the design was far from that stage's entry condition.
 
+At global placement the 70% fence reads 65.7% in the floorplan check, a listed miss under R32's 66.0%, and the west band's inner end 69.0%.
+
 R36's congestion map after the third route (overflow in yellow, orange and red; macros green, fences blue). The overflow sits at the inner east corners of seam banks 0 and 1 and across the west band's inner end between them. That is the comparator and union-queue area, which R32 already packed to 82%. Routes spill from there over the macro corners, where capacity is zero (717 of the 1,015 overflows).
 
 .. image:: r36-congestion.png
