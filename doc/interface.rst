@@ -147,7 +147,7 @@ In functional operation ``scan_en`` and ``scan_mode`` are held low. With ``scan_
 Pixel stream
 ------------
 
-The stream follows AXI4-Stream. A beat is transferred in a cycle of ``clk_core`` in which ``s_axis_pix_tvalid`` and ``s_axis_pix_tready`` are both high. The block accepts one beat per cycle whenever the union queue has room.
+The stream follows AXI4-Stream. A beat is transferred in a cycle of ``clk_core`` in which ``s_axis_pix_tvalid`` and ``s_axis_pix_tready`` are both high. The block accepts one beat per cycle whenever the union queue has room. One beat a cycle holds from a header to the last beat of its swath. After that beat ``s_axis_pix_tready`` may be low for up to 3 cycles before a header that no resolve holds.
 
 A swath is sent in this order, with ``tlast`` on its last beat:
 
@@ -438,7 +438,7 @@ Each flag is set by the event below and stays set until 1 is written to it. A fl
    * - 1
      - ``HEADER``
      - a header with a width of 0 or over 256, or a record count over 511
-     - the header and every beat up to and including the next beat with ``tlast`` are dropped, and nothing else changes (``SWATH_COUNT`` included). Such a header raises ``HEADER`` alone, whatever its ``tlast`` and first-swath flag.
+     - the header and every beat up to and including the next beat with ``tlast`` are dropped, and nothing else changes (``SWATH_COUNT`` included). Such a header, where a header is expected, raises ``HEADER`` alone, whatever its ``tlast`` and first-swath flag. Inside a swath it is an ``ORDER`` fault alone.
    * - 2
      - ``RECORD``
      - a record with label 0
@@ -477,7 +477,7 @@ Reset of one domain
 ``rst_cfg_n`` alone
    The register port front end returns to idle with ``cfg_ack`` low. An access that has already crossed to ``clk_core`` completes there, with the address and data that the host gave, and its acknowledge is discarded. The core keeps running and no register is changed by the reset. After the release the front end waits until the core has closed that access, and then takes a ``cfg_req`` that is still high as a new access. A repeated write stores the same value again, and a repeated commit request sets ``COMMIT_PENDING`` again.
 
-Both resets assert asynchronously and release synchronously to their own clock.
+Both resets assert asynchronously and release synchronously to their own clock. ``rst_core_n`` is held low for at least two cycles of ``clk_core``.
 
 Where requests meet
 -------------------
