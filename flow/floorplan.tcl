@@ -282,9 +282,18 @@ add_areas $groups
 # instead of climbing the core margin. The comparator and the union queue
 # take what the fences leave, which is the rest of the centre column and the
 # inner ends of both middle bands.
-# The sized fences are set at 60%, to leave the central cells a little
-# more room after the RTL grew past the freeze.
+# The input fence is set at 60%. The resolver's fence is packed to 72%, so
+# that the rows it gives up join the centre column's free area east of the
+# seam fence, where the union queue stands. At 60% the placer raised the
+# centre's target density to 0.81 and packed the queue's logic at the foot
+# of the centre column to 100% in places, where the detailed router's last
+# markers stayed (X18, R38 routed again: 1,328 of 1,669 after pass 6 within x 950 to
+# 1,150 um, y 150 to 350 um). At 72% the target is 0.78, and the first two
+# global routes of the current RTL give 2 overflows (X22, runs/r39.rst).
+# Giving the input fence's rows to the west band instead (X12) moved the
+# overflow to the strap columns that the west band's traffic crosses.
 set region_density 0.60
+set resolve_density 0.72
 
 proc channel_rows {box} {
   lassign $box llx lly urx ury
@@ -301,7 +310,7 @@ set seam_ury [lindex $channel_box(north_west) 3]
 # denser, so that its fence does not take the centre column's rows.
 set seam_density 0.70
 set seam_width [expr {$group_area(seam) / $seam_density / ($seam_ury - $seam_lly)}]
-set resolve_length [expr {$group_area(resolve) / $region_density / $east_height}]
+set resolve_length [expr {$group_area(resolve) / $resolve_density / $east_height}]
 
 set regions [list \
   input [list $core_llx [expr {$west_band_low + $halo}] \

@@ -746,3 +746,53 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 24,495 markers after pass 0, 1,212 after pass 8
      - not recorded
      - r37
+   * - X12 to X17, X19 to X21, X23
+     - 1d76f50 with fence densities, a comparator fence or cell padding changed (one change each, listed in the record)
+     - global route or its first route; X21 crashed in its first detailed placement
+     - -3.005 to -53.211 at the first global route
+     - not recorded
+     - not recorded
+     - 2 to 17,239 at the first route (table in the record)
+     - not run
+     - not recorded
+     - r39
+   * - X18
+     - 5926910, R38's detailed route again at 12 threads with a marker report after each pass, from X8's databases
+     - detailed route, pass 7; stopped
+     - -1.495 on global-route parasitics
+     - -15.5
+     - not recorded
+     - 130
+     - 34,089 markers after pass 0, 1,669 after pass 6 (passes 2 to 6 as R38)
+     - not recorded
+     - r39
+   * - X22
+     - 1d76f50 with the resolver's fence packed to 72%, from the floorplan
+     - antenna stage
+     - -3.324 at the first global route, -2.689 on global-route parasitics after the third
+     - -35.1
+     - not recorded
+     - 2, 2, 36, 53, 83
+     - not run
+     - not recorded
+     - r39
+   * - X24
+     - X22's databases, detailed route at 12 threads with a marker report after each pass
+     - detailed route, running at the record's writing
+     - -2.689 on global-route parasitics
+     - -35.1
+     - not recorded
+     - 83
+     - 32,806 markers after pass 0, 1,523 after pass 5
+     - not recorded
+     - r39
+   * - R39
+     - 1d76f50, ``make signoff`` in a copy of the checkout from X8's stages
+     - detailed route, pass 10; stopped
+     - -1.495 on global-route parasitics
+     - -15.5
+     - not recorded
+     - 130
+     - 34,089 markers after pass 0, 1,124 after pass 9
+     - not recorded
+     - r39
