@@ -155,8 +155,15 @@ X24 is X18's command on X22's antenna-stage database (12 threads, a marker repor
    3       4,094 (4,440)      1,711 (2,646)    460 (538)   316 (807)
    4       2,326 (2,586)      1,247 (1,828)    330 (310)   248 (563)
    5       1,523 (1,962)        884 (1,577)    188 (267)   104 (534)
+   6       1,154 (1,669)
+   7         970
+   8         789
+   9         597                                             113
+   10        314
+   11        206
+   12        165                                              43
 
-X24's passes 3 to 5 took 6 to 8 minutes each, against R39's 11 to 12 for the same passes on X8's database. The markers no longer gather in one bin: after pass 5 the most in a bin of 50 um is 157 (x 1,100, y 300 um), and the foot of the centre column holds 58% of them (X18: 80%).
+X24's passes 3 to 7 took 4.5 to 8 minutes each, against R39's 8 to 12 for the same passes on X8's database; from pass 8 on it ran at the lowest priority beside R40's first passes and took 8 to 14 minutes. X18 was stopped after pass 6, so the figures in brackets end there (R39: 1,402, 1,212 and 1,124 after passes 7 to 9). After pass 12, 160 of X24's 165 markers are on Metal2, and 153 lie in five bins: x 1,000 to 1,050 um at y 250 to 350 um (79), x 1,100 um at y 300 um (28) and x 950 to 1,050 um at y 550 um, in the middle band at the seam fence's east edge (46). The markers no longer gather in one bin: after pass 5 the most in a bin of 50 um is 157 (x 1,100, y 300 um), and the foot of the centre column holds 58% of them (X18: 80%).
 
 X22 is adopted: ``flow/floorplan.tcl`` packs the resolver's fence to 72% and keeps the input fence at 60%. The comments of ``flow/floorplan.tcl`` were rewritten for the change after X22 ran; the commands are X22's. At global placement the resolver's fence reads 67.9% in ``scripts/check_floorplan.tcl``, above the 67.0% that the pending row listed from R32's final check, so the row now names X22's figure first.
 
@@ -164,5 +171,10 @@ R39
 ---
 
 R39 is ``make signoff`` of 1d76f50 in a copy of the checkout from X8's databases, as R38 was, started at 04:25 so that X8's layout would be routed further than R38's 9 passes. Its detailed route (14 threads) gave 34,089, 19,958, 18,400, 4,440, 2,586, 1,962, 1,669, 1,402, 1,212 and 1,124 markers after passes 0 to 9 at 8 to 14 minutes a pass, and 36 minutes for pass 9 with X24 and the probes beside it. It was stopped at 07:00 in pass 10 for the run of the adopted floorplan.
+
+R40
+---
+
+R40 is ``make signoff`` of 1fe026e (the adopted floorplan) in a clean clone, started at 07:04 with X22's databases up to the antenna stage copied into its ``build/`` and their stage stamps written from 1fe026e's files; X22's flow differs from 1fe026e only in the comments of ``flow/floorplan.tcl``. Its detailed route at 14 threads repeats X24's counts pass for pass (32,806, 18,046, 17,925, 4,094, ... 789 after pass 8, 4 to 9 minutes a pass). It was still in detailed routing when this record was written, and its route stage, ECO, views and sign-off had not run.
 
 Not run in this record: a detailed route to the end, the route stage, the ECO, the views and the sign-off on any of these layouts.

@@ -778,12 +778,12 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - r39
    * - X24
      - X22's databases, detailed route at 12 threads with a marker report after each pass
-     - detailed route, running at the record's writing
+     - detailed route, pass 13 at the record's writing
      - -2.689 on global-route parasitics
      - -35.1
      - not recorded
      - 83
-     - 32,806 markers after pass 0, 1,523 after pass 5
+     - 32,806 markers after pass 0, 1,523 after pass 5, 165 after pass 12
      - not recorded
      - r39
    * - R39
@@ -794,5 +794,15 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - not recorded
      - 130
      - 34,089 markers after pass 0, 1,124 after pass 9
+     - not recorded
+     - r39
+   * - R40
+     - 1fe026e, ``make signoff`` in a clean clone from X22's stages
+     - detailed route, pass 9 at the record's writing
+     - -2.689 on global-route parasitics
+     - -35.1
+     - not recorded
+     - 83
+     - as X24 pass for pass (789 after pass 8)
      - not recorded
      - r39

@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Routed layout of run R32 after its two ECO rounds](runs/r32-routed.png)
 
-**Status: not signed off, and the current RTL has no layout.** The RTL changed after the latest release run, R32 (`runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it. Laid out with the flow of R32, its first global route overflowed 27,633 times (R34f, `runs/r34.rst`), against 5 for the RTL before, because the placement stage's legalization after repair emptied the middle of the seam fence and spread the design around it. That came from repair buffers that the fence adopted while they stood outside it, and the flow now moves them in (8382cf5); with the seam fence also packed at 70% (dbb1522) the first global route gives 56 overflows (X6). With 1% of the nets routed as critical (5926910) the global-route stage ends at 130 overflows and -1.495 ns (X8), but detailed routing does not converge within a session: R38 still had 1,212 markers after pass 8 and was stopped (`runs/r37.rst`). Four fifths of its last markers stood at the foot of the centre column, where the placer packed the union queue's logic to 100% in places. With the resolver's fence packed to 72% (X22, `runs/r39.rst`) that spot clears: the global-route stage ends at 83 overflows and -2.689 ns, and in a detailed-route trial (X24) the markers after pass 5 are 1,523 against 1,962 at about half the time a pass. No layout of the current RTL has yet been routed or signed off. The layout figures below are R32's, of the RTL before these changes. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
+**Status: not signed off, and the current RTL has no layout.** The RTL changed after the latest release run, R32 (`runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it. Laid out with the flow of R32, its first global route overflowed 27,633 times (R34f, `runs/r34.rst`), against 5 for the RTL before, because the placement stage's legalization after repair emptied the middle of the seam fence and spread the design around it. That came from repair buffers that the fence adopted while they stood outside it, and the flow now moves them in (8382cf5); with the seam fence also packed at 70% (dbb1522) the first global route gives 56 overflows (X6). With 1% of the nets routed as critical (5926910) the global-route stage ends at 130 overflows and -1.495 ns (X8), but detailed routing does not converge within a session: R38 still had 1,212 markers after pass 8 and was stopped (`runs/r37.rst`). Four fifths of its last markers stood at the foot of the centre column, where the placer packed the union queue's logic to 100% in places. With the resolver's fence packed to 72% (X22, `runs/r39.rst`) that spot clears: the global-route stage ends at 83 overflows and -2.689 ns, and in a detailed-route trial (X24) the markers after pass 5 are 1,523 against 1,962, and 165 after pass 12 (R39, on X8's layout: 1,124 after pass 9). R40, `make signoff` of the adopted floorplan, was in detailed routing at the time of writing. No layout of the current RTL has yet been routed or signed off. The layout figures below are R32's, of the RTL before these changes. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
 
 ## RTL freeze and outline
 
@@ -109,7 +109,7 @@ After R38 (`runs/r39.rst`):
 
 * Where R38's markers stood: X18 ran its detailed route again with a marker report after every pass. After pass 6, 1,328 of the 1,669 markers lay at the foot of the centre column (x 950 to 1,150, y 150 to 350 um) and 526 in one bin of 50 um, mostly Metal2 shorts and spacing among the union queue's pin-dense gates and fanout nets. The placer had raised the central cells' target density from 0.66 to 0.81 (GPL-0302).
 * Floorplans judged at placement and global route (X12 to X17, X19, X20, X23): packing the input fence denser gives its rows to the west band, whose traffic then overflows at the TopMetal1 strap columns and spills over the macros; a wider seam fence takes rows from the centre column; a comparator fence over the west band's inner end made the first route send thousands of nets across the macros. Cell padding for pin access crashed the first detailed placement (X21). None was adopted.
-* The resolver's fence is packed to 72% (X22): its rows join the east band's inner end beside the union queue, the placer's target is 0.78, the first two global routes give 2 overflows, and the stage ends at 83 (X8: 130) and -2.689 ns (X8: -1.495 ns). In X24, a detailed-route trial on X22's databases at 12 threads, the markers after passes 3 to 5 were 4,094, 2,326 and 1,523 (X18: 4,440, 2,586, 1,962) at 6 to 8 minutes a pass, and the stuck bin held 104 after pass 5 against 534.
+* The resolver's fence is packed to 72% (X22): its rows join the east band's inner end beside the union queue, the placer's target is 0.78, the first two global routes give 2 overflows, and the stage ends at 83 (X8: 130) and -2.689 ns (X8: -1.495 ns). In X24, a detailed-route trial on X22's databases at 12 threads, the markers after passes 3 to 5 were 4,094, 2,326 and 1,523 (X18: 4,440, 2,586, 1,962) at 6 to 8 minutes a pass, and the stuck bin held 104 after pass 5 against 534. X24 reached 165 markers after pass 12, 153 of them in five bins at the foot of the centre column and in the middle band at the seam fence's east edge.
 * The global-route timing is 1.2 ns worse than X8's at the antenna stage, on the same paths from the comparator into the union queue; the ECO has not yet been run on this layout.
 
 ## Release 1.1
