@@ -579,18 +579,17 @@ if {$needed} {
   # PIN-ACCESS HOT SPOTS LEFT ALONE
   # Where pin access is tightest, a net that the ECO routes again for a
   # change elsewhere on it can find no clean way back to its pins. The
-  # union queue's packed sg13g2_a22oi_1 rows near (1010, 221) um held the
-  # detailed route's last marker in R22 and R24, and the ECO's last markers
-  # in R24 (two, 1 and 26 um from it), R24b (four) and a trial of commit
-  # 9e5578f on R24's layout (one, 6 um from it), each between two nets that
-  # the ECO had routed again for a change elsewhere on them; neither marker
-  # rounds nor moved cells cleared them. A hot spot is a place where a
-  # router left a marker: the detailed route's last markers, the points of
-  # flow/eco_hot_spots.txt (the markers above, for this placement), and, on
-  # a retry, the markers that the failed attempt left (ECO_RETRY, see the
-  # Makefile). Every signal net with a pin on a cell within 10 um of a hot
-  # spot is left as it was: the repair's changes on it are undone below, so
-  # that none of them is routed again.
+  # union queue's packed sg13g2_a22oi_1 rows held the detailed route's last
+  # marker in R22 and R24 on the placement of de89a5e's netlist, and the
+  # ECO's last markers in R24, R24b and a trial on R24's layout, each
+  # between two nets that the ECO had routed again for a change elsewhere
+  # on them; neither marker rounds nor moved cells cleared them. A hot spot
+  # is a place where a router left a marker: the detailed route's last
+  # markers, the points of flow/eco_hot_spots.txt (markers that an ECO left
+  # on the current placement), and, on a retry, the markers that the failed
+  # attempt left (ECO_RETRY, see the Makefile). Every signal net with a pin
+  # on a cell within 10 um of a hot spot is left as it was: the repair's
+  # changes on it are undone below, so that none of them is routed again.
   # The reach was 30 um at first. On R25's route-stage layout it held 1,619
   # nets, many of them only through one far load of a fanout buffer (the
   # worst path's cells lay 100 um and more from every hot spot), and setup

@@ -151,7 +151,7 @@ The project needs the installed `signoff` command (the project's sign-off), Yosy
 | `make views` | GDS, DEF, netlists with and without supplies, LEF, SPEF per corner, SDC by mode and one Liberty view per corner in `build/hosta_sst/final/`, and the sky130 reference netlist |
 | `make compare-models` | a few arcs of each Liberty view against the routed block's own timing |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both configurations, and the project's own scripts with their bad inputs (`scripts/signoff.sh`); `ECO_ROUNDS=1` writes the views after ECO round 1, `ECO_ROUNDS=0` from the route stage's layout |
-| `make eco ECO_HOT_REACH=5 ECO_HOT_LIST=FILE ECO_THREADS=4` | the ECO for a trial on a copy of a layout, with another hot-spot reach in um, another hot-spot list or another router thread count; release runs leave all three unset (10 um, `flow/eco_hot_spots.txt`, 14 threads); the stage's stamp holds its files and not these settings, so remove `build/hosta_sst/7_eco*` first |
+| `make eco ECO_HOT_REACH=5 ECO_HOT_LIST=FILE ECO_THREADS=4` | the ECO for a trial on a copy of a layout, with another hot-spot reach in um, another hot-spot list or another router thread count; release runs leave all three unset (10 um, `flow/eco_hot_spots.txt`, 14 threads); `flow/archive/eco_hot_spots_r22_r25.txt` is the list of the placement that R24 to R32 ran; the stage's stamp holds its files and not these settings, so remove `build/hosta_sst/7_eco*` first |
 | `tests/scan/run.sh NETLIST DIR` | the scan shift simulation through every chain of a netlist |
 | `tests/xprop/run.sh NETLIST DIR` | the four-state Icarus run of an IHP netlist |
 
