@@ -778,7 +778,7 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - r39
    * - X24
      - X22's databases, detailed route at 12 threads with a marker report after each pass
-     - detailed route, pass 13 at the record's writing
+     - detailed route, pass 13; ended without a database
      - -2.689 on global-route parasitics
      - -35.1
      - not recorded
@@ -798,11 +798,21 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - r39
    * - R40
      - 1fe026e, ``make signoff`` in a clean clone from X22's stages
-     - detailed route, pass 9 at the record's writing
+     - detailed route, pass 10; ended without a database
      - -2.689 on global-route parasitics
      - -35.1
      - not recorded
      - 83
-     - as X24 pass for pass (789 after pass 8)
+     - as X24 pass for pass (597 after pass 9)
      - not recorded
      - r39
+   * - R41
+     - 3d0deec (b6da61e from its route stage), ``make signoff`` in R40's clone from X22's stages
+     - route stage, first marker round (2 markers after its pass 12) at the record's writing
+     - -2.689 on global-route parasitics
+     - -35.1
+     - not recorded
+     - 83
+     - 23,468 markers after pass 0, 165 after pass 12, 65 after pass 20 (3 h 30 min)
+     - not recorded
+     - r41
