@@ -808,11 +808,31 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - r39
    * - R41
      - 3d0deec (b6da61e from its route stage), ``make signoff`` in R40's clone from X22's stages
-     - route stage, first marker round (2 markers after its pass 12) at the record's writing
+     - route stage; stopped at the ECO
      - -2.689 on global-route parasitics
      - -35.1
      - not recorded
      - 83
-     - 23,468 markers after pass 0, 165 after pass 12, 65 after pass 20 (3 h 30 min)
+     - 23,468 markers after pass 0, 165 after pass 12, 65 after pass 20 (3 h 30 min); 0 after the route stage's first marker round
+     - not recorded
+     - r41
+   * - R41r
+     - c65008e, ``make signoff ECO_ROUNDS=0`` in R41's clone: the sign-off of R41's route-stage layout
+     - sign-off; SIGNOFF FAIL (24 passed; antenna, slack, clocks failed; electrical, goals open on listed items); own scripts 8 of 11
+     - -4.891 func, -0.156 shift (sign-off)
+     - -102.7 endpoint TNS, func (sign-off)
+     - +0.053 ns fast (sign-off)
+     - 83 (R41)
+     - router check, kit deck and LVS pass; 1 antenna net (223.74 against 200)
+     - 716,425
+     - r41
+   * - R41e
+     - c65008e, ``make signoff`` (both ECO rounds) in a copy of R41's clone
+     - ECO round 1 at the record's writing
+     - -4.891 before the ECO
+     - not recorded
+     - +0.046 ns before the ECO
+     - 83 (R41)
+     - not recorded
      - not recorded
      - r41
