@@ -29,13 +29,15 @@ Passes 1, 2 and 5 to 12 give X24's counts (``runs/r39.rst``); passes 0, 3 and 4 
 
 The 65 markers after pass 20, in bins of 50 um (``7_1_droute_drc.rpt``): 30 at x 1,000, y 300 um, 21 at x 1,100, y 300 um, 9 at x 1,000, y 250 um, and 5 elsewhere; 50 Metal2 shorts, 13 Metal2 spacing and 2 on Metal4. These are the foot of the centre column, where X24's markers also stayed longest.
 
+On X22's global-route database (the same placement) the cells that overlap the box x 995 to 1,040, y 290 to 345 um are 227, of 2,433 um2 in the box's 2,475 um2 (a cell across the edge counted whole): 49 ``sg13g2_a22oi_1``, 40 ``sg13g2_buf_1``, 19 ``sg13g2_inv_1``, 18 ``sg13g2_xnor2_1``, 18 ``sg13g2_xor2_1``, 15 ``sg13g2_nand4_1`` and 14 ``sg13g2_dlygate4sd3_1`` among them. The box x 1,110 to 1,140, y 295 to 350 um holds 139 such cells of 1,843 um2 (17 of them ``sg13g2_dlygate4sd3_1`` hold buffers). The nets with the most of X24's pass-12 markers at (1,000, 590) um are nine-pin nets of ``sg13g2_buf_1`` fanout buffers (``fanout9898``, ``fanout9852``, ``fanout8783``, ``fanout8682``) and two union queue nets. The spots are full rows of the union queue's gates, fanout buffers and hold buffers, with no free site between them for pin access.
+
 .. figure:: r41-groute.png
 
    The global-route stage's database that R41 routes (X22's), from the stage's own picture: macros in red, the fences' cells in the bands between them, the union queue and the comparator in the centre column.
 
 .. figure:: r41-markers.png
 
-   R41's 65 markers after the detailed route's pass 20 (``flow/marker_map.py`` on ``7_1_droute_drc.rpt``): 62 in the centre and the bands, 3 on a column of power vias. Fences in blue, macros in green, TopMetal1 strap columns in grey, Metal2 markers red and Metal4 markers yellow. On X22's global-route database (the same placement) the cells that overlap the box x 995 to 1,040, y 290 to 345 um are 227, of 2,433 um2 in the box's 2,475 um2 (a cell across the edge counted whole): 49 ``sg13g2_a22oi_1``, 40 ``sg13g2_buf_1``, 19 ``sg13g2_inv_1``, 18 ``sg13g2_xnor2_1``, 18 ``sg13g2_xor2_1``, 15 ``sg13g2_nand4_1`` and 14 ``sg13g2_dlygate4sd3_1`` among them. The box x 1,110 to 1,140, y 295 to 350 um holds 139 such cells of 1,843 um2 (17 of them ``sg13g2_dlygate4sd3_1`` hold buffers). The nets with the most of X24's pass-12 markers at (1,000, 590) um are nine-pin nets of ``sg13g2_buf_1`` fanout buffers (``fanout9898``, ``fanout9852``, ``fanout8783``, ``fanout8682``) and two union queue nets. The spots are full rows of the union queue's gates, fanout buffers and hold buffers, with no free site between them for pin access.
+   R41's 65 markers after the detailed route's pass 20 (``flow/marker_map.py`` on ``7_1_droute_drc.rpt``): 62 in the centre and the bands, 3 on a column of power vias. Fences in blue, macros in green, TopMetal1 strap columns in grey, Metal2 markers red and Metal4 markers yellow.
 
 Route stage
 -----------
