@@ -82,7 +82,7 @@ The ECO's first round did not fit before the record had to be written, so R41's 
 
 The sky130 configuration gave SIGNOFF PARTIAL, open only on its listed gatesim row. The project's own scripts passed 8 of 11: the scan shift through every chain of the final netlist, the four-state run, the timing views against the block and the three bad inputs passed; the clock check failed on insertion (2.927 ns at ``u_seam_buffer.capture0[89]_reg``, against 2.7 ns) and on seam bank 1's two clock leads (1.139 and 1.099 ns, against 0.3 to 0.6 ns); the floorplan check failed on the nine density figures, each worse than the pending row then listed. The pending row now names R41r's figures first, and the check passes on this layout with them listed (run again after the change).
 
-ECO round 1 on this layout read the same figures from its own extraction (setup -4.891 ns, hold +0.046 ns, 52 slew and 16 capacitance pins) and found eleven detoured tree nets and bank 1's clock leads at 0.945 to 0.964 ns. Its round 1 and round 2, the views and the sign-off (``make signoff`` with both rounds) were started at 13:13 in a copy of the clone (R41e), at the lowest priority, and had not ended when this record was written.
+ECO round 1 on this layout read the same figures from its own extraction (setup -4.891 ns, hold +0.046 ns, 52 slew and 16 capacitance pins) and found eleven detoured tree nets and bank 1's clock leads at 0.945 to 0.964 ns. In R41e's round 1 the detailed route's last 65 markers, which the route stage's marker round had since cleared, held 724 nets as hot spots; the sizer reached -1.231 ns on its estimates, and undoing its changes on 99 of those nets (93 cells sized back) gave back -4.205 ns, so the worst paths run through the foot of the centre column where those markers stood. Its round 1 and round 2, the views and the sign-off (``make signoff`` with both rounds) were started at 13:13 in a copy of the clone (R41e), at the lowest priority, and had not ended when this record was written.
 
 ECO hot-spot list
 -----------------
