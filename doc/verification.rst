@@ -103,8 +103,8 @@ signoff draws 30 mutants over all modules and 20 in control logic. We ran ``sign
 The survivors, each with the reason no run catches it:
 
 * The clock gate of one union queue entry with its clock inverted. No input sequence shows it at the block's ports while ``scan_en`` is low, as argued below.
-* The first stage of the ``clk_cfg`` synchronizer of ``rst_core_n`` without its reset. The second stage still clears as the reset asserts, so the acknowledge synchronizer is cleared as before, and it is released one ``clk_cfg`` cycle earlier. The core's own reset synchronizer and its request synchronizer take longer than that after the release, so no acknowledge can cross in that cycle.
-* The seam-end term of ``resolve_made_due`` in ``sst_input`` stuck at 0. In the cycle that a beat takes the input side to its idle state, a seam end can only come from an ``ORDER`` fault with ``tlast``. The mutant then lets a header into the skid buffer a cycle earlier, where it waits for the resolve. The interface note allows exactly that after an ``ORDER`` fault, so a bench check on it would test the RTL rather than the interface.
+* The first stage of the ``clk_cfg`` synchronizer of ``rst_core_n`` without its reset. The second stage still clears as the reset asserts, so an acknowledge that is crossing is dropped as before. After the release the acknowledge synchronizer leaves reset at the first ``clk_cfg`` edge instead of the second, and where the core's acknowledge is already waiting at the second edge, ``cfg_ack`` rises one cycle sooner. In the ``reset_core`` run about half of the accesses held through a core reset are acknowledged 25 ns sooner, 85 to 102 ns after ``rst_core_n`` rises instead of 104 to 124 ns. Both lie within the 6 ``clk_cfg`` cycles that the interface note allows, and the note gives no earliest time, so a bench check on this would test the RTL rather than the interface. The stage that the mutant removes guards the reset release against metastability, which RTL simulation does not show.
+* The seam-end term of ``resolve_made_due`` in ``sst_input`` stuck at 0. In the cycle that a beat takes the input side to its idle state, a seam end can only come from an ``ORDER`` fault with ``tlast``. If the union path is idle, the mutant then holds ``s_axis_pix_tready`` high for one more cycle, so one more beat enters the skid buffer: the next header, or the first beat behind a header that is already there. Both wait there for the resolve, and the records on the output do not change. The interface note allows a header to be taken early after an ``ORDER`` fault and does not say how many beats may wait behind it, so a bench check on it would test the RTL rather than the interface.
 * In control logic: the comparator's first valid flag without its reset, and the engine's hop limit (``LOOP``). The flag is cleared by the clock while the reset is held, and no legal stream reaches the hop limit after the sweep.
 
 Entry clock gate mutant
@@ -158,5 +158,6 @@ Not verified
 ------------
 
 * ``LOOP`` is never raised by a test, because the sweep leaves no table state that can form a loop.
+* The latest acknowledge times of the interface note (6 ``clk_cfg`` cycles after ``cfg_req`` or after the release of ``rst_core_n``, 11 after the release of ``rst_cfg_n``) are not checked. The bench only waits for ``cfg_ack`` up to its time-out of 400 cycles.
 * A flag set and cleared in the same cycle is not forced by a test, because the register port cannot be timed to a core cycle from outside.
 * The bench never runs with ``scan_en`` high, so capture through the scan muxes in functional timing is covered only by the shift simulation.
