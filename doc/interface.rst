@@ -466,7 +466,7 @@ The port is a four-phase handshake on ``clk_cfg``:
 #. The host lowers ``cfg_req``.
 #. The block lowers ``cfg_ack``. The host may raise ``cfg_req`` again in the next cycle.
 
-At the rated clocks ``cfg_ack`` rises within 6 cycles of ``clk_cfg`` after ``cfg_req``, or within 6 cycles after ``rst_core_n`` rises or 11 cycles after ``rst_cfg_n`` rises, whichever is latest. A raised ``cfg_req`` is not withdrawn before ``cfg_ack`` rises.
+At the rated clocks ``cfg_ack`` rises by the 6th rising edge of ``clk_cfg`` after ``cfg_req`` rises, the 10th after ``cfg_ack`` of the previous access rose, the 5th after ``rst_core_n`` rises and the 11th after ``rst_cfg_n`` rises, whichever is latest. An edge at the same time as the event is not counted. The block takes a new request only after the previous one has returned to zero through both synchronizers, so a request raised as soon as ``cfg_ack`` falls may take 8 edges. A raised ``cfg_req`` is not withdrawn before ``cfg_ack`` rises.
 
 Reset of one domain
 -------------------

@@ -52,7 +52,7 @@ Each run is one ``+test=NAME`` of the bench. signoff takes at most twelve runs, 
    * - ``walk_rate`` (after ``unions``)
      - walks over a table of 511 roots and over two full tables with joined and missing labels, ready held high, timed by the walk-rate rule (see below)
 
-Every case ends with exact reads of ``UNION_COUNT``, ``BLOB_COUNT``, ``SWATH_COUNT`` and ``ERROR``. In every run, ``cfg_ack`` must never rise while ``rst_core_n`` is low.
+Every case ends with exact reads of ``UNION_COUNT``, ``BLOB_COUNT``, ``SWATH_COUNT`` and ``ERROR``. In every run, ``cfg_ack`` must never rise while ``rst_core_n`` is low, and every register access is timed against the latest acknowledge of the interface note. For each access the bench counts the rising edges of ``clk_cfg`` after each event, up to and including the edge that raises ``cfg_ack``, and an edge at the same time as the event is not counted. ``cfg_ack`` must rise by the 6th edge after ``cfg_req`` rises, the 10th after ``cfg_ack`` of the previous access rose, the 5th after ``rst_core_n`` rises and the 11th after ``rst_cfg_n`` rises, whichever is latest. Each raised ``cfg_req`` is one access, also when it is raised or held while a reset is asserted. A held reset suspends the bound, but a bound that has already passed still fails the access when a reset follows. Every run prints its worst margin, the bound's edge less the acknowledge edge, and fails if it timed no access.
 
 In ``narrower_swath`` and ``few_records`` no band holds a label, so no union is requested, and ``m_axis_blob_tready`` is held high. From the beat after each timed header to its beat with ``tlast``, every beat is offered in the cycle after the one before, and the bench fails on any cycle in which a beat waits with ``s_axis_pix_tready`` low. The header itself is not timed, because it may wait for a resolve.
 
@@ -70,6 +70,102 @@ One-bit and duplicate beats sit on every other word, so that no two of them shar
 The ``last_backlog`` seams are runs of labelled columns, one label a pixel, that face each other across the seam, so a run of *n* columns raises 3 *n* - 2 requests and ends as one blob. The last column holds a pair of its own, so that the seam's last request always joins two blobs. In the three scans with ready held high, no record of the last seam's walks may be out right after the last beat, and ``STATUS`` must show ``UNIONS`` high and ``RESOLVE`` low. Every record is then checked against the model. A model that leaves out only the seam's last union before the walks gives a different record in each of the four backlog scans, and the bench stops at that record.
 
 Every run also checks the walk rate. While ``m_axis_blob_tready`` has been high since the previous trailer, a walk reads one entry a cycle, so a blob record must follow the one before it by at most as many cycles as their root labels differ. The first record of a walk is not checked. In ``walk_rate`` each window must have timed the records that the model expects, so the rule cannot pass idle. The table of 511 roots sends its records in consecutive cycles (510 spacings in 510 cycles), and the other cases time about 1,840 more records where they hold ready high. The rule failed, naming the record pair, in two altered copies of the bench: one that toggled ready at random without telling the rule, and one with the allowance a cycle shorter.
+
+Acknowledge times
+~~~~~~~~~~~~~~~~~
+
+The bound above is the latest acknowledge of the RTL at the rated clocks. ``sst_regs`` changes ``core_acknowledge`` at the third ``clk_core`` edge after ``core_request`` changes, which is at most one ``clk_cfg`` period later. The first stage of the acknowledge synchronizer takes the change at the next ``clk_cfg`` edge, or one edge later where the two edges coincide and the stage resolves late. The request synchronizer behaves in the same way on ``clk_core``. With every crossing late, the edges after each event are as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge by edge
+     - Bound
+   * - ``cfg_req`` rises, front end idle
+     - ``request_seen`` rises at 1 and ``core_request`` at 2. ``core_acknowledge`` rises at the time of edge 3, the first stage takes it at 4, ``acknowledge_seen`` rises at 5 and ``cfg_ack`` at 6.
+     - 6
+   * - ``cfg_ack`` of the previous access rises
+     - ``core_request`` falls at 1 and ``cfg_ack`` at 2 at the earliest. ``core_acknowledge`` falls at the time of edge 2, the first stage takes it at 3 and ``acknowledge_seen`` falls at 4. ``CLOSE`` passes to ``IDLE`` at 5 and ``core_request`` rises at 6 if the next request was raised before edge 5. ``cfg_ack`` follows four edges later, at 10.
+     - 10
+   * - ``rst_core_n`` rises, request held
+     - ``sst_regs`` leaves reset at the 3rd ``clk_core`` edge and raises ``core_acknowledge`` at the 5th, at most 41.7 ns after the release. The acknowledge synchronizer leaves reset at 2 and first samples at 3, more than 50 ns after the release. ``acknowledge_seen`` rises at 4 and ``cfg_ack`` at 5, at any phase.
+     - 5
+   * - ``rst_cfg_n`` rises, request held
+     - The front end leaves reset at 2 and counts its three settling cycles at 3 to 5. ``core_acknowledge`` of an access cut by the reset has fallen by then, because it falls within one ``clk_cfg`` period of the reset clearing ``core_request``. ``CLOSE`` passes to ``IDLE`` at 6 and ``core_request`` rises at 7. ``cfg_ack`` follows four edges later, at 11.
+     - 11
+
+A request raised as soon as ``cfg_ack`` falls is therefore acknowledged at its own 8th edge. Without coincident edges the latest acknowledges are 5, 8, 5 and 10 edges after the four events.
+
+We confirmed the bound with a copy of the bench, not kept in the repository, that drives only the register port and counts late acknowledges without stopping. One pass makes 277 accesses:
+
+* back-to-back accesses with ``cfg_req`` lowered 0 to 50 ns after ``cfg_ack`` rises and raised again 0 to 75 ns after it falls,
+* requests raised before, during and after a reset of each domain, with the release 0 ns, 1 ps or a few ns after a clock edge,
+* a reset of each domain while the previous access returns to zero.
+
+The table gives, for each event, the most edges counted after it among the accesses whose bound that event alone sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` and ``clk_cfg`` periods
+     - Phases
+     - Accesses
+     - Late
+     - Most edges after ``cfg_req``, previous ``cfg_ack``, ``rst_core_n``, ``rst_cfg_n``
+   * - 8.334 and 25.002 ns, phase stepped by 1 ps
+     - 8,334, one pass each
+     - 2,308,518
+     - 0
+     - 6, 10, 5, 11 with coincident edges, and 5, 8, 5, 10 at every other phase
+   * - 8.334 and 25.000 ns (the bench's clocks)
+     - 50 starting phases, 38 passes each
+     - 526,300
+     - 0
+     - 6, 9, 5, 11
+   * - 8.332 and 25.000 ns
+     - 50 starting phases, 38 passes each
+     - 526,300
+     - 0
+     - 5, 8, 5, 10
+
+With coincident edges a request raised as soon as ``cfg_ack`` fell was acknowledged at its 8th edge. With the bench's clocks three ``clk_core`` periods exceed a ``clk_cfg`` period by 2 ps, so a crossing is late only within 2 ps of coincidence. The phase moves by 10 ps between the return of one access and the next request, so no access meets two late crossings. With ``clk_core`` at 8.332 ns no crossing is late.
+
+signoff's bench check passes all twelve runs on the RTL of commit 2b41b33 (``signoff run signoff/hosta_sst.toml --only design,bench,coverage,mutants``). The runs print these worst margins, in edges. Where two events set the same edge, the margin counts for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Accesses timed
+     - Worst margin
+     - Worst where ``cfg_req``, the previous ``cfg_ack``, ``rst_core_n``, ``rst_cfg_n`` sets the bound
+   * - ``reset_core``, ``access_in_core_reset``
+     - 900
+     - 0
+     - 0, 0, 0, 1
+   * - ``reset_cfg``
+     - 64 of 65 (one request is withdrawn inside ``rst_cfg_n`` before its acknowledge)
+     - 1
+     - 1, 1, none, 1
+   * - ``registers``
+     - 494
+     - 1
+     - 1, 1, none, 1
+   * - the other nine runs
+     - 17 to 79
+     - 1
+     - 1, 1, none, 1
+
+On a copy of the RTL with one more flop behind the acknowledge synchronizer of ``sst_cfg_port``, the bench fails in ``reset_core``:
+
+.. code-block:: text
+
+   BENCH FAIL reset_core: cfg_ack late: access 9 (write 0x06 in reset_core), cfg_req raised at
+   14603.1 ns and cfg_ack 287.5 ns later, 12 edges after cfg_req, 64 after the previous cfg_ack rose,
+   6 after rst_core_n rose, 591 after rst_cfg_n rose, 1 edge past its bound, which fell 11 edges after cfg_req
+
+The other eleven runs pass on that copy, because at the bench's phases every other term keeps an edge in hand. In the copy of the bench at coincident edges, 253 of its 277 accesses are late.
 
 Figures
 -------
@@ -94,7 +190,7 @@ The bridging seam joins two 256-word swaths. Pixel 0 of bottom beat *k* of the o
 Mutants and coverage
 --------------------
 
-signoff draws 30 mutants over all modules and 20 in control logic. We ran ``signoff run signoff/hosta_sst.toml --only lock,design,bench,coverage,mutants`` on the twelve runs above and the RTL of commit a4e15fa. The bench catches 27 of 30 mutants and 18 of the 20 in control logic (one set aside by signoff), and coverage reaches 99.70% of lines and 99.44% of branches. On the RTL before the register-port and seam-buffer changes the same command gave 29 of 30 and 17 of 20, and the draw left 24 of 30 before the ``pairs`` run and the release and walk checks were added:
+signoff draws 30 mutants over all modules and 20 in control logic. We ran ``signoff run signoff/hosta_sst.toml --only lock,design,bench,coverage,mutants`` on the twelve runs above and the RTL of commit a4e15fa. The bench catches 27 of 30 mutants and 18 of the 20 in control logic (one set aside by signoff), and coverage reaches 99.70% of lines and 99.44% of branches. The bench with the acknowledge bound gave the same figures and survivors on the RTL of commit 2b41b33. On the RTL before the register-port and seam-buffer changes the same command gave 29 of 30 and 17 of 20, and the draw left 24 of 30 before the ``pairs`` run and the release and walk checks were added:
 
 * ``pairs`` catches the two duplicate compare bits of ``sst_compare`` and a stored-label bit of the recent-window compare in ``sst_union_queue``.
 * ``reset_cfg`` catches ``scan_mode`` stuck low in the register port's reset synchronizer.
@@ -103,7 +199,7 @@ signoff draws 30 mutants over all modules and 20 in control logic. We ran ``sign
 The survivors, each with the reason no run catches it:
 
 * The clock gate of one union queue entry with its clock inverted. No input sequence shows it at the block's ports while ``scan_en`` is low, as argued below.
-* The first stage of the ``clk_cfg`` synchronizer of ``rst_core_n`` without its reset. The second stage still clears as the reset asserts, so an acknowledge that is crossing is dropped as before. After the release the acknowledge synchronizer leaves reset at the first ``clk_cfg`` edge instead of the second, and where the core's acknowledge is already waiting at the second edge, ``cfg_ack`` rises one cycle sooner. In the ``reset_core`` run about half of the accesses held through a core reset are acknowledged 25 ns sooner, 85 to 102 ns after ``rst_core_n`` rises instead of 104 to 124 ns. Both lie within the 6 ``clk_cfg`` cycles that the interface note allows, and the note gives no earliest time, so a bench check on this would test the RTL rather than the interface. The stage that the mutant removes guards the reset release against metastability, which RTL simulation does not show.
+* The first stage of the ``clk_cfg`` synchronizer of ``rst_core_n`` without its reset. The second stage still clears as the reset asserts, so an acknowledge that is crossing is dropped as before. After the release the acknowledge synchronizer leaves reset at the first ``clk_cfg`` edge instead of the second, and where the core's acknowledge is already waiting at the second edge, ``cfg_ack`` rises one cycle sooner. In the ``reset_core`` run about half of the accesses held through a core reset are acknowledged 25 ns sooner, 85 to 102 ns after ``rst_core_n`` rises instead of 104 to 124 ns. Both lie within the 5 edges of ``clk_cfg`` that the interface note allows, and the note gives no earliest time, so a bench check on this would test the RTL rather than the interface. The stage that the mutant removes guards the reset release against metastability, which RTL simulation does not show.
 * The seam-end term of ``resolve_made_due`` in ``sst_input`` stuck at 0. In the cycle that a beat takes the input side to its idle state, a seam end can only come from an ``ORDER`` fault with ``tlast``. If the union path is idle, the mutant then holds ``s_axis_pix_tready`` high for one more cycle, so one more beat enters the skid buffer: the next header, or the first beat behind a header that is already there. Both wait there for the resolve, and the records on the output do not change. The interface note allows a header to be taken early after an ``ORDER`` fault and does not say how many beats may wait behind it, so a bench check on it would test the RTL rather than the interface.
 * In control logic: the comparator's first valid flag without its reset, and the engine's hop limit (``LOOP``). The flag is cleared by the clock while the reset is held, and no legal stream reaches the hop limit after the sweep.
 
@@ -158,6 +254,5 @@ Not verified
 ------------
 
 * ``LOOP`` is never raised by a test, because the sweep leaves no table state that can form a loop.
-* The latest acknowledge times of the interface note (6 ``clk_cfg`` cycles after ``cfg_req`` or after the release of ``rst_core_n``, 11 after the release of ``rst_cfg_n``) are not checked. The bench only waits for ``cfg_ack`` up to its time-out of 400 cycles.
 * A flag set and cleared in the same cycle is not forced by a test, because the register port cannot be timed to a core cycle from outside.
 * The bench never runs with ``scan_en`` high, so capture through the scan muxes in functional timing is covered only by the shift simulation.

@@ -511,6 +511,159 @@ module hosta_sst_tb;
     end
   end
 
+  // ACKNOWLEDGE BOUND
+  // The rising edges of clk_cfg are counted after each event, and cfg_ack must rise by
+  // the latest of the bound edges. A held reset suspends the bound, but a bound that has
+  // passed before the reset still fails the access. The margin is the bound's edge less
+  // the acknowledge edge.
+  localparam int ACK_TERMS = 4;
+  localparam int EDGE_COUNT_LIMIT = 1000000;
+  localparam int ACK_BOUND_EDGES [ACK_TERMS] = '{6, 10, 5, 11};
+  localparam string ACK_EVENT_NAMES [ACK_TERMS] = '{"cfg_req", "the previous cfg_ack", "rst_core_n",
+                                                    "rst_cfg_n"};
+
+  logic ack_pending = 1'b0;                    // cfg_req raised, cfg_ack not yet risen
+  logic ack_late = 1'b0;
+  realtime event_times [ACK_TERMS] = '{0.0, 0.0, 0.0, 0.0};
+  int event_edges [ACK_TERMS] = '{0, EDGE_COUNT_LIMIT, 0, 0};
+  logic ack_write = 1'b0;
+  logic [7:0] ack_address = '0;
+  int ack_accesses = 0;                        // requests raised
+  int ack_timed = 0;                           // acknowledges timed against the bound
+  int ack_late_edges = 0;
+  int ack_worst_margin = EDGE_COUNT_LIMIT;
+  string ack_worst_access = "";
+  int ack_worst_by_term [ACK_TERMS] = '{EDGE_COUNT_LIMIT, EDGE_COUNT_LIMIT, EDGE_COUNT_LIMIT, EDGE_COUNT_LIMIT};
+
+  function automatic string access_name(input int number, input logic write, input logic [7:0] address);
+    string kind;
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    return $sformatf("access %0d (%s 0x%02h in %s)", number, kind, address, test_name);
+  endfunction
+
+  function automatic string margin_text(input int margin);
+    return margin == EDGE_COUNT_LIMIT ? "none" : $sformatf("%0d", margin);
+  endfunction
+
+  function automatic string edge_text(input int count);
+    if (count == 1) begin
+      return "1 edge";
+    end
+    return $sformatf("%0d edges", count);
+  endfunction
+
+  function automatic string edge_counts();
+    string text;
+    text = $sformatf("%0d edges after cfg_req", event_edges[0]);
+    for (int term = 1; term < ACK_TERMS; term++) begin
+      if (event_edges[term] < EDGE_COUNT_LIMIT) begin
+        text = $sformatf("%s, %0d after %s rose", text, event_edges[term], ACK_EVENT_NAMES[term]);
+      end
+    end
+    return text;
+  endfunction
+
+  always @(posedge rst_core_n) begin
+    event_times[2] = $realtime;
+    event_edges[2] = 0;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    event_times[3] = $realtime;
+    event_edges[3] = 0;
+  end
+
+  always @(posedge cfg_req) begin
+    ack_pending = 1'b1;
+    ack_late = 1'b0;
+    event_times[0] = $realtime;
+    event_edges[0] = 0;
+    ack_accesses = ack_accesses + 1;
+  end
+
+  // An edge at the same time as the event is not counted, whichever process runs first.
+  always @(posedge clk_cfg) begin
+    for (int term = 0; term < ACK_TERMS; term++) begin
+      if ($realtime > event_times[term] && event_edges[term] < EDGE_COUNT_LIMIT) begin
+        event_edges[term] = event_edges[term] + 1;
+      end
+    end
+    if (ack_pending) begin
+      ack_write = cfg_write;
+      ack_address = cfg_addr;
+    end
+  end
+
+  // Bound reached without cfg_ack
+  always @(negedge clk_cfg) begin
+    logic reached;
+    reached = ack_pending && !ack_late && cfg_ack !== 1'b1 && rst_core_n === 1'b1 && rst_cfg_n === 1'b1;
+    for (int term = 0; term < ACK_TERMS; term++) begin
+      reached = reached && event_edges[term] >= ACK_BOUND_EDGES[term];
+    end
+    if (reached) begin
+      ack_late = 1'b1;
+      ack_late_edges = event_edges[0];
+    end
+  end
+
+  always @(posedge cfg_ack) begin
+    int margins [ACK_TERMS];
+    int margin;
+    int term;
+    string late_text;
+    if (ack_pending) begin
+      term = 0;
+      for (int index = 0; index < ACK_TERMS; index++) begin
+        margins[index] = ACK_BOUND_EDGES[index] - event_edges[index];
+        if (margins[index] > margins[term]) begin
+          term = index;
+        end
+      end
+      margin = margins[term];
+      if (ack_late || margin < 0) begin
+        late_text = $sformatf("%s past its bound", edge_text(-margin));
+        if (ack_late) begin
+          late_text = $sformatf("%s past its bound, which fell %s after cfg_req",
+                                edge_text(event_edges[0] - ack_late_edges), edge_text(ack_late_edges));
+        end
+        fail($sformatf("cfg_ack late: %s, cfg_req raised at %0.1f ns and cfg_ack %0.1f ns later, %s, %s",
+                       access_name(ack_accesses, ack_write, ack_address), event_times[0],
+                       $realtime - event_times[0], edge_counts(), late_text));
+      end
+      ack_timed = ack_timed + 1;
+      for (int index = 0; index < ACK_TERMS; index++) begin
+        if (margins[index] == margin && margin < ack_worst_by_term[index]) begin
+          ack_worst_by_term[index] = margin;
+        end
+      end
+      if (margin < ack_worst_margin) begin
+        ack_worst_margin = margin;
+        ack_worst_access = $sformatf("%s, %s", access_name(ack_accesses, ack_write, ack_address), edge_counts());
+      end
+      ack_pending = 1'b0;
+    end
+    event_times[1] = $realtime;
+    event_edges[1] = 0;
+  end
+
+  // Request withdrawn unacknowledged
+  always @(negedge cfg_req) begin
+    if (ack_pending && cfg_ack !== 1'b1) begin
+      if (ack_late) begin
+        fail($sformatf("%s withdrawn unacknowledged %0d edges after cfg_req, past its bound",
+                       access_name(ack_accesses, ack_write, ack_address), event_edges[0]));
+      end
+      if (checking && rst_cfg_n === 1'b1) begin
+        fail($sformatf("%s withdrawn before cfg_ack rose", access_name(ack_accesses, ack_write, ack_address)));
+      end
+      ack_pending = 1'b0;
+    end
+  end
+
   task automatic check_read(input logic [151:0] word, input logic [31:0] value);
     logic [7:0] address;
     logic [31:0] low;
@@ -823,6 +976,14 @@ module hosta_sst_tb;
     if (core_reset_points != 0) begin
       $display("rst_core_n met %0d of %0d accesses before cfg_ack", core_reset_inside, core_reset_points);
     end
+    if (ack_timed == 0) begin
+      fail("no register access timed against the cfg_ack bound");
+    end
+    $display("cfg_ack bound: %0d of %0d accesses timed, worst margin %0d clk_cfg cycles (%s where cfg_req sets the bound, %s where the previous cfg_ack does, %s where rst_core_n does, %s where rst_cfg_n does)",
+             ack_timed, ack_accesses, ack_worst_margin, margin_text(ack_worst_by_term[0]),
+             margin_text(ack_worst_by_term[1]), margin_text(ack_worst_by_term[2]),
+             margin_text(ack_worst_by_term[3]));
+    $display("cfg_ack worst: %s", ack_worst_access);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
