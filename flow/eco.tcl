@@ -456,9 +456,13 @@ if {[llength $clock_fixes] > 0} {
   set needed 1
 }
 
-proc split_clock_gate {gate} {
+# A clock driver over the slew limit at the largest size gets a twin on the
+# same input, which takes the half of its loads farther from it. On R41's
+# layout clkbuf_6_38__f_clk_core_regs (sg13g2_buf_16) reached 166 ps at
+# typical on two loads 240 um south of it.
+proc split_clock_driver {driver inputs output} {
   set block [ord::get_db_block]
-  set out [[$gate findITerm GCLK] getNet]
+  set out [[$driver findITerm $output] getNet]
   set loads {}
   foreach iterm [$out getITerms] {
     if {[$iterm isInputSignal]} {
@@ -477,31 +481,44 @@ proc split_clock_gate {gate} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $loads]
   set half [expr {[llength $sorted] / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  lassign [$driver getLocation] driver_x driver_y
+  set centres {}
+  set distances {}
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    lappend centres [list $x $y]
+    lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }
+  set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+
   set number 0
-  while {[$block findInst "[$gate getName]_split$number"] ne "NULL"} {
+  while {[$block findInst "[$driver getName]_split$number"] ne "NULL"} {
     incr number
   }
-  set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$number"]
-  foreach pin {CLK GATE SCE} {
-    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$number"]
+  foreach pin $inputs {
+    [$clone findITerm $pin] connect [[$driver findITerm $pin] getNet]
   }
   set net [odb::dbNet_create $block "[$out getName]_split$number"]
   $net setSigType [$out getSigType]
-  [$clone findITerm GCLK] connect $net
-  set x 0
-  set y 0
-  foreach load [lrange $sorted $half end] {
-    lassign $load iterm load_x load_y
+  [$clone findITerm $output] connect $net
+  foreach load [lindex $groups $far] {
+    set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $net
-    incr x $load_x
-    incr y $load_y
   }
-  set count [expr {[llength $sorted] - $half}]
-  $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $clone setLocation {*}[lindex $centres $far]
   $clone setPlacementStatus PLACED
-  if {[$gate getGroup] ne "NULL"} {
-    [$gate getGroup] addInst $clone
+  if {[$driver getGroup] ne "NULL"} {
+    [$driver getGroup] addInst $clone
   }
   return 1
 }
@@ -514,13 +531,17 @@ if {$needed} {
   foreach inst $clock_fixes {
     set master [[$inst getMaster] getName]
     if {$master eq "sg13g2_slgcp_1"} {
-      if {[split_clock_gate $inst]} {
+      if {[split_clock_driver $inst {CLK GATE SCE} GCLK]} {
         puts "ECO clock slew: [$inst getName] split in two"
       }
     } elseif {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 16} {
       set larger [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
       $inst swapMaster $larger
       puts "ECO clock slew: [$inst getName] $master to [$larger getName]"
+    } elseif {$master eq "sg13g2_buf_16"} {
+      if {[split_clock_driver $inst A X]} {
+        puts "ECO clock slew: [$inst getName] split in two"
+      }
     } else {
       puts "ECO clock slew: [$inst getName] ($master) left as it is"
     }
@@ -587,7 +608,10 @@ if {$needed} {
   # is a place where a router left a marker: the detailed route's last
   # markers, the points of flow/eco_hot_spots.txt (markers that an ECO left
   # on the current placement), and, on a retry, the markers that the failed
-  # attempt left (ECO_RETRY, see the Makefile). Every signal net with a pin
+  # attempt left (ECO_RETRY, see the Makefile). The detailed route's last
+  # markers stay hot spots after the route stage has cleared them: on R41's
+  # layout a round without them (R42) counted 1,694 markers after pass 6,
+  # against 890 with them (R41e). Every signal net with a pin
   # on a cell within 10 um of a hot spot is left as it was: the repair's
   # changes on it are undone below, so that none of them is routed again.
   # The reach was 30 um at first. On R25's route-stage layout it held 1,619
