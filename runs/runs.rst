@@ -827,12 +827,32 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 716,425
      - r41
    * - R41e
-     - c65008e, ``make signoff`` (both ECO rounds) in a copy of R41's clone
-     - ECO round 1 at the record's writing
-     - -4.891 before the ECO
+     - c7ec0e3 (bench of a92cd71 for its sign-off), ``make signoff`` (both ECO rounds) in a copy of R41's clone, at the lowest priority
+     - ECO round 1, marker rounds, at the record's writing
+     - -4.891 before the ECO; -4.205 on the round's estimates
      - not recorded
      - +0.046 ns before the ECO
      - 83 (R41)
+     - 12,423 markers after pass 0, 153 when its 12 passes ended; marker round 1 at 228 after its pass 11
      - not recorded
+     - r43
+   * - R42
+     - c7ec0e3 with the ECO's hot spots taken from the route stage's last markers (none) and the clock buffer split, ``make signoff`` (trial)
+     - ECO round 1, router pass 6; stopped
+     - -1.231 on the round's estimates, no undo
      - not recorded
-     - r41
+     - +0.049 ns on estimates
+     - 83 (R41)
+     - 16,087 markers after pass 0, 1,694 after pass 6 (R41e: 890)
+     - not recorded
+     - r43
+   * - R43
+     - a92cd71, ``make signoff`` (both ECO rounds) in a copy of R41's clone
+     - ECO round 1, marker rounds, at the record's writing
+     - -4.205 on the round's estimates
+     - not recorded
+     - +0.049 ns on estimates
+     - 83 (R41)
+     - 12,680 markers after pass 0, 168 when its 12 passes ended
+     - not recorded
+     - r43

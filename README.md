@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Routed layout of run R32 after its two ECO rounds](runs/r32-routed.png)
 
-**Status: not signed off, and the layout of the current RTL is not yet signed off.** The RTL changed after release 1.1 (R32, `runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it. Its layout uses a floorplan with the resolver's fence packed to 72% (`runs/r39.rst`), and in R41 (`runs/r41.rst`) its detailed route ended after 21 passes and 3 h 30 min with 65 markers, 61 of them at the foot of the centre column, where the union queue's gates, fanout buffers and hold buffers fill the rows. Its route stage ended clean, and the sign-off of that layout before the ECO (R41r) gave SIGNOFF FAIL: setup in `func` -4.891 ns (271 endpoints) and in `shift` -0.156 ns, 52 slew and 16 capacitance pins at slow, clock slew 166 ps at typical, port skew 0.806 ns and one antenna net failed or stayed open, while routing, the kit's DRC deck, LVS, equivalence, gate simulation, IR drop and power passed. The ECO's two rounds on it and the sign-off after them (R41e) had not ended when this was written. The layout figures below are therefore R32's, of the RTL before these changes. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
+**Status: not signed off, and the layout of the current RTL is not yet signed off.** The RTL changed after release 1.1 (R32, `runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it, and since 8ad65ae it also times every register access against the latest acknowledge that the interface note gives. Its layout uses a floorplan with the resolver's fence packed to 72% (`runs/r39.rst`). In R41 (`runs/r41.rst`) the detailed route ended after 21 passes and 3 h 30 min with 65 markers at the foot of the centre column, where the union queue's gates, fanout buffers and hold buffers fill the rows, and the route stage ended clean. The sign-off of that layout before the ECO (R41r) gave SIGNOFF FAIL: setup in `func` -4.891 ns (271 endpoints) and in `shift` -0.156 ns, 52 slew and 16 capacitance pins at slow, clock slew 166 ps at typical, port skew 0.806 ns and one antenna net failed or stayed open, while routing, the kit's DRC deck, LVS, equivalence, gate simulation, IR drop and power passed. The ECO's first round on it (R43 at a92cd71, and R41e at c7ec0e3 beside it, `runs/r43.rst`) reached -4.205 ns on its estimates after the hot-spot undo, ended its bounded router at 168 and 153 markers, and was in its marker rounds when this was written; neither has a sign-off yet. The layout figures below are therefore R32's, of the RTL before these changes. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
 
 ## RTL freeze and outline
 
@@ -33,7 +33,7 @@ The outline at the freeze:
 
 ## Targets against results
 
-The bench, coverage and mutant figures are of the current RTL (commit a4e15fa); the layout figures are of the RTL before the changes above, which R12 to R33 ran. The changed RTL has no signed-off layout yet: R41's layout routed clean, and its sign-off before the ECO failed on setup, clocks and an antenna net (R41r, `runs/r41.rst`); the ECO's rounds had not ended when this was written. Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. "R32" is `make signoff` in a clean clone of commit f61e87d (01:19 to 06:11, beside other runs); R33, a clean clone of 9b8e1e0, wrote the same databases byte for byte up to the route stage (`runs/r32.rst`). "R29" is `make signoff` in a clean clone of commit bb9f663 (14:53 to 19:03), release 1.0. "R26" is `make signoff` in a clean clone of commit baf1a9b, the release before the ECO changes of 4149e2d, 15b6361 and 4a0de43; it gave R25f's figures to the last digit (R25f: `make signoff` of 56df8b7 from R25's route stage, the same flow). "R25r" is the sign-off of R25's route-stage layout without the ECO. R08 ran the netlist of commit 58d7255, R12 to R33 that of commit de89a5e.
+The bench, coverage and mutant figures are of the current RTL (commit a4e15fa) and the bench of 8ad65ae; the layout figures are of the RTL before the changes above, which R12 to R33 ran. The changed RTL has no signed-off layout yet: R41's layout routed clean, and its sign-off before the ECO failed on setup, clocks and an antenna net (R41r, `runs/r41.rst`); the ECO's rounds had not ended when this was written. Each figure names the run that made it; the runs and their commits are in `runs/runs.rst`. "R32" is `make signoff` in a clean clone of commit f61e87d (01:19 to 06:11, beside other runs); R33, a clean clone of 9b8e1e0, wrote the same databases byte for byte up to the route stage (`runs/r32.rst`). "R29" is `make signoff` in a clean clone of commit bb9f663 (14:53 to 19:03), release 1.0. "R26" is `make signoff` in a clean clone of commit baf1a9b, the release before the ECO changes of 4149e2d, 15b6361 and 4a0de43; it gave R25f's figures to the last digit (R25f: `make signoff` of 56df8b7 from R25's route stage, the same flow). "R25r" is the sign-off of R25's route-stage layout without the ECO. R08 ran the netlist of commit 58d7255, R12 to R33 that of commit de89a5e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,6 +46,7 @@ The bench, coverage and mutant figures are of the current RTL (commit a4e15fa); 
 | Port skew, `clk_core` | <= 0.5 ns | passes, 0.406 ns at slow (`u_input.s_axis_pix_tready_reg`), 0.326 ns at typical, 0.265 ns at fast (R29: 0.415 ns at slow; R26: 0.568 ns) | R32 |
 | Band throughput (`band_px_per_cycle`) | >= 8.0 | 8.000; every swath of the cases `narrower_swath` and `few_records` at one beat a cycle from its header to `tlast` | bench `workload` and the cases |
 | Union service (`union_interval`) | <= 4.0 cycles, any kind of union | missed: 4.500 on a bridging seam, where every second union links two newer roots after a hop (5 cycles in the merger); 4.000 on the root-root backlog | bench `workload` with `bridging_seam` |
+| Register access, latest `cfg_ack` | the interface note: by the 6th `clk_cfg` edge after `cfg_req`, the 10th after the previous `cfg_ack` rose, the 5th after `rst_core_n` and the 11th after `rst_cfg_n` rise, whichever is latest | every timed access of the twelve runs within it (1,837 of 1,838, one withdrawn inside `rst_cfg_n`), worst margin 0 edges in `reset_core` with `access_in_core_reset`; a sweep of clock phases with a copy of the bench reached each bound and none beyond (`doc/verification.rst`) | bench, `make ci` on 8ad65ae |
 | Walk rate with ready high | one record a cycle (specification) | 511 roots in 510 cycles | bench case `walk_rate` |
 | Size | about 31,000 cells, 8 macros | 32,986 logic cells (signoff's count; 33,016 at synthesis), 8 macros; the current RTL synthesizes to 34,361 logic cells and 518,916 um2 (R32's RTL: 502,886 um2) | R32, R34f |
 | Utilization | 53% at the floorplan, fixed at RTL freeze | 53.0% at the freeze; 58.6% inside the frozen outline after the cuts; 687,275 um2 of cells on the final layout | R08, R16, R32 |
@@ -57,7 +58,7 @@ The bench, coverage and mutant figures are of the current RTL (commit a4e15fa); 
 | Static IR drop | <= 2% per rail | passes, 0.103% (feed points of an assumed chip grid) | R32 |
 | DRC, LVS | clean | the kit's DRC deck clean (862 rules), LVS clean (80,630 instances, 44,004 nets) | R32 |
 | Power, workload | recorded | 29.95 mW | R32 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 control (R32's RTL: 29 and 17) | `signoff run --only lock,design,bench,coverage,mutants` on a4e15fa |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 control (R32's RTL: 29 and 17); each of the five survivors changes nothing at the ports that the interface note forbids, as `doc/verification.rst` explains | `signoff run --only lock,design,bench,coverage,mutants` on a4e15fa, and `make ci` on 8ad65ae with the acknowledge check |
 | Coverage | 90% lines and branches | 99.70% lines, 99.44% branches (R32's RTL: 99.68% and 99.22%) | the same run |
 | Gate simulation, IHP netlists | all runs pass | 24 of 24 (synthesized and final netlists) | R32 |
 | Equivalence, RTL against final netlist | proved | passes: 164 of 164 outputs and 4,739 of 4,739 registers proved equal | R32 |
@@ -67,7 +68,7 @@ The bench, coverage and mutant figures are of the current RTL (commit a4e15fa); 
 
 ## Open items
 
-* Layout of the current RTL. The floorplan packs the resolver's fence to 72%, so that its rows join the east band's inner end beside the union queue (X22, `runs/r39.rst`): the global-route stage ends at 83 overflows and -2.689 ns on global-route parasitics, against 130 and -1.495 ns with the resolver at 60% (X8), whose detailed route did not converge (R38: 1,124 markers after pass 9). R41's detailed route on it ended at 65 markers after 21 passes, but took 3 h 30 min, because from pass 8 on one or two of its 14 threads worked on the foot of the centre column (x 1,000 to 1,150, y 250 to 350 um), where the union queue's gates, its fanout buffers and the hold buffers of global-route repair leave no free site. Its route stage ended at 0 markers after 70 minutes; the route-stage layout's sign-off (R41r) is in the record, and the ECO's rounds and the sign-off after them (R41e) are still to be judged. The density figures of R41r's final layout are listed in `signoff/pending`. At these router times a run from an empty `build/` to sign-off takes more than eight hours; a run that stops continues from its last stage, since each stage is stamped by the content of its inputs.
+* Layout of the current RTL. The floorplan packs the resolver's fence to 72%, so that its rows join the east band's inner end beside the union queue (X22, `runs/r39.rst`): the global-route stage ends at 83 overflows and -2.689 ns on global-route parasitics, against 130 and -1.495 ns with the resolver at 60% (X8), whose detailed route did not converge (R38: 1,124 markers after pass 9). R41's detailed route on it ended at 65 markers after 21 passes, but took 3 h 30 min, because from pass 8 on one or two of its 14 threads worked on the foot of the centre column (x 1,000 to 1,150, y 250 to 350 um), where the union queue's gates, its fanout buffers and the hold buffers of global-route repair leave no free site. Its route stage ended at 0 markers after 70 minutes, and the route-stage layout's sign-off (R41r) is in the record. The ECO's first round on it leaves the detailed route's 65 last markers alone as hot spots, so its sizer's -1.231 ns falls back to -4.205 ns after the undo, and its router still took 12 passes and marker rounds of over an hour (R41e, R43, `runs/r43.rst`). A round without those hot spots (R42) counted twice as many markers after pass 6 and was stopped. The density figures of R41r's final layout are listed in `signoff/pending`. At these router times a run from an empty `build/` to sign-off takes more than eight hours; a run that stops continues from its last stage, since each stage is stamped by the content of its inputs.
 * Setup in `func`: -1.005 ns on R32's layout (55 endpoints), from the union queue's count registers through its filter cells in the west band's inner end to its mask registers and clock-gate enables, on `sg13g2_buf_1` fanout buffers whose routed loads came out 1.07 to 1.36 times their global-route estimate. On the current floorplan the comparator's stored labels into the union queue's `held_mask` read -2.689 ns at global route (X22) and -4.891 ns at sign-off before the ECO (R41r). What is left is an RTL change that brings the comparator's labels and the queue's count nearer their loads, or more area than the frozen outline gives (`signoff/pending`).
 * Slew and capacitance: 6 slew and 1 capacitance pins at slow on R32's layout, on `wire13533`, a long-wire buffer of global-route repair on a net routed 2.06 mm, which each ECO round's own repair changes and the long-net split therefore leaves, and on seam bank 1's `A_DIN[50]` and `A_DIN[46]`, whose split buffer stands beside the driver.
 * Density: nine regions over 65% on R32's final layout, up to 82.3% at the west band's inner end; its 687,275 um2 of cells fill 66.9% of the core less macros, so no placement holds every region under 65% at this cell area. On R41r's final layout of the current RTL (716,425 um2 of cells) the centre column reads 82.3%, the west band's inner end 82.5% and the resolver's fence 78.3%.
