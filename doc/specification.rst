@@ -252,7 +252,7 @@ The engine and the merger give the resolver their read and write ports while a w
 Register port
 ~~~~~~~~~~~~~
 
-``sst_cfg_port`` runs on ``clk_cfg``. It registers ``cfg_req`` at the edge, captures ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` when the request is taken, and holds them for the core. The captured fields carry no reset, so an access that has crossed completes with its own data after ``rst_cfg_n``. The request crosses to ``clk_core`` through ``sst_sync``. ``sst_regs`` performs the access when it sees the request high and its own acknowledge low, stores read data in a holding register and raises its acknowledge, which crosses back through ``sst_sync``. The front end then loads ``cfg_rdata`` from the holding register and raises ``cfg_ack``, and it lowers ``core_request`` in the next cycle. The captured fields and the read-data holding register are qualified crossings: each is stable from before the synchronized request (or acknowledge) rises until after it falls.
+``sst_cfg_port`` runs on ``clk_cfg``. It registers ``cfg_req`` at the edge, captures ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` when the request is taken, and holds them for the core. The captured fields carry no reset, so an access that has crossed completes with its own data after ``rst_cfg_n``. The request crosses to ``clk_core`` through ``sst_sync``. ``sst_regs`` performs the access when it sees the request high and its own acknowledge low, stores read data in a holding register and raises its acknowledge, which crosses back through ``sst_sync``. The front end then loads ``cfg_rdata`` from the holding register and raises ``cfg_ack``, and it lowers ``core_request`` in the next cycle. It takes the next request only after the lowered request has crossed, ``sst_regs`` has lowered its acknowledge and that has crossed back, so a request raised as soon as ``cfg_ack`` falls waits for that return to zero (the interface note gives the latest ``cfg_ack``). The captured fields and the read-data holding register are qualified crossings: each is stable from before the synchronized request (or acknowledge) rises until after it falls.
 
 Because ``sst_regs`` performs an access in the cycle in which it raises its acknowledge, a core reset that comes while that acknowledge crosses back would clear the result of an access that the port then acknowledges. The acknowledge synchronizer is therefore also cleared by ``rst_core_n``, through a synchronizer of that reset on ``clk_cfg`` (``u_core_cfg_reset``). An acknowledge still crossing is dropped, and ``core_request`` stays high. The access is held through the reset and performed after the release, again if the core had already performed it, against the reset values. ``cfg_ack`` never rises while the core is in reset. Because ``core_request`` falls only in the cycle after ``cfg_ack`` rises, a core reset at the edge that takes the acknowledge cannot split the handshake.
 
