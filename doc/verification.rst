@@ -56,7 +56,7 @@ Every case ends with exact reads of ``UNION_COUNT``, ``BLOB_COUNT``, ``SWATH_COU
 
 In ``narrower_swath`` and ``few_records`` no band holds a label, so no union is requested, and ``m_axis_blob_tready`` is held high. From the beat after each timed header to its beat with ``tlast``, every beat is offered in the cycle after the one before, and the bench fails on any cycle in which a beat waits with ``s_axis_pix_tready`` low. The header itself is not timed, because it may wait for a resolve.
 
-In ``access_in_core_reset`` the host raises a register access and holds it, and ``rst_core_n`` is asserted 0 to 138 ns later in steps of 3 ns, for 1, 6 and 40 cycles of ``clk_core``. The accesses are writes and reads of ``MATRIX_LOW``, ``MATRIX_HIGH`` and ``RANK``, and commit requests. After the release the access must complete: a write is read back with its own value, a read returns the reset value, and a commit request shows in ``CONTROL``. In the RTL an access is acknowledged 114 to 135 ns after ``cfg_req`` rises, so from 105 ns on the reset may come after the acknowledge. Such an access was performed before the reset, and the bench repeats it after the release. The run prints how many accesses the reset met before the acknowledge (258 of 301).
+In ``access_in_core_reset`` the host raises a register access and holds it, and ``rst_core_n`` is asserted 0 to 138 ns later in steps of 3 ns, for 1, 6 and 40 cycles of ``clk_core``. The reset of one cycle is shorter than the two cycles that the interface note asks for, and the access must still complete after it. The accesses are writes and reads of ``MATRIX_LOW``, ``MATRIX_HIGH`` and ``RANK``, and commit requests. After the release the access must complete: a write is read back with its own value, a read returns the reset value, and a commit request shows in ``CONTROL``. In the RTL an access is acknowledged 114 to 135 ns after ``cfg_req`` rises, so from 105 ns on the reset may come after the acknowledge. Such an access was performed before the reset, and the bench repeats it after the release. The run prints how many accesses the reset met before the acknowledge (258 of 301).
 
 The ``pairs`` run uses a region matrix that blocks older region 0 with newer region 0, and 1 with 1. With it, the lanes below the lane under test can be made to drop out, so that lane is the first one to carry its pair. Its beats are built as follows:
 
