@@ -56,11 +56,11 @@ The round's router is bounded at 12 passes, and marker rounds follow only with 4
 
 R42 held the same undo back, so it routed 150 more nets, most of them in the rows at the foot of the centre column where the detailed route's markers had stood. It was stopped after pass 6 at twice R41e's count. The route stage's marker rounds had cleared those markers, but they still mark where pin access is tightest. The hot spots therefore stay the detailed route's last markers, and R42's hot-spot change was not committed. Its clock buffer split was (a92cd71).
 
-R41e's passes 8 to 11 took 13 to 27 minutes each. It ended its bounded router at 153 markers, and its first marker round routed 54 nets again with the router bounded at 30 passes: 1,245 markers after that round's pass 0, 542, 454, 435, 424, 405, 385, 342, 336 and 330 after passes 1 to 9.
+R41e's passes 8 to 11 took 13 to 27 minutes each. It ended its bounded router at 153 markers, and its first marker round routed 54 nets again with the router bounded at 30 passes: 1,245 markers after that round's pass 0, then 542, 454, 435, 424, 405, 385, 342, 336, 330, 262, 228, 187, 171, 170 and 170 after passes 1 to 15. Passes 14 and 15 took over 20 minutes each, on one or two threads.
 
-R43 ended its bounded router at 168 markers, and its first marker round routed 60 nets again: 1,399 markers after that round's pass 0, then 522, 479 and 435.
+R43 ended its bounded router at 168 markers, and its first marker round routed 60 nets again: 1,399 markers after that round's pass 0, then 522, 479, 435, 398, 385, 374, 374, 348, 335 and 321 after passes 1 to 10.
 
-Each marker round here routes again only the nets that hold the markers, as the route stage's round does, but on this layout the first one went back up to eight times the count it started from, and after its pass 1 it fell by 2 to 21% a pass. The route stage's round on R41's 65 markers went up to 446 and was at 85 after its pass 7. The tail is the same cause as the detailed route's: rows at the foot of the centre column with no free site for pin access, which the ECO's new and resized cells and its 929 rerouted nets make tighter.
+Each marker round here routes again only the nets that hold the markers, as the route stage's round does, but on this layout the first one went back up to eight times the count it started from, and after its pass 1 it fell by 2 to 21% a pass. The route stage's round on R41's 65 markers went up to 446 and was at 85 after its pass 7. A marker round that ends above the count it started from stops the rounds, and the ECO then gives the attempt up and runs it again from the route stage's database, with the attempt's last markers as hot spots as well. R41e's round stood above its 153 at pass 15, so a second attempt of round 1 is likely for both runs, at about three more hours each. The tail is the same cause as the detailed route's: rows at the foot of the centre column with no free site for pin access, which the ECO's new and resized cells and its 929 rerouted nets make tighter.
 
 Sign-off after round 1
 ----------------------

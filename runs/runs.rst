@@ -833,7 +833,7 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - not recorded
      - +0.046 ns before the ECO
      - 83 (R41)
-     - 12,423 markers after pass 0, 153 when its 12 passes ended; marker round 1 at 228 after its pass 11
+     - 12,423 markers after pass 0, 153 when its 12 passes ended; marker round 1 at 170 after its pass 15
      - not recorded
      - r43
    * - R42
@@ -853,6 +853,6 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - not recorded
      - +0.049 ns on estimates
      - 83 (R41)
-     - 12,680 markers after pass 0, 168 when its 12 passes ended
+     - 12,680 markers after pass 0, 168 when its 12 passes ended; marker round 1 at 321 after its pass 10
      - not recorded
      - r43
