@@ -20,7 +20,7 @@ if {$stage ni {placement final}} {
 # column 78.6%"). Every figure compared here is a density, an area or a
 # count, so a higher one is worse. An item without a figure always fails.
 # Where the file gives an item more than once, as the figures of several
-# runs, its first occurrence is the limit. A row names its newest run first.
+# runs, its first occurrence is the limit, so a row names that run first.
 set pending [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set listed_rows {}
 set listed 0
