@@ -293,8 +293,8 @@ add_areas $groups
 # Giving the input fence's rows to the west band instead (X12) moved the
 # overflow to the strap columns that the west band's traffic crosses.
 # 0.71 in place of X22's 0.72 keeps the fence at global placement within
-# the 67.0% that R32's final check read there (X22 at 0.72: 67.9%), and
-# gives back 1,400 um2 of the 16,251 that the packing took from the rows.
+# the 67.0% that R32's final check read there (X22 at 0.72: 67.9%); the
+# fence takes 1,118 um2 more of the rows (82,290 um2, X22: 81,172).
 set region_density 0.60
 set resolve_density 0.71
 
