@@ -72,7 +72,7 @@ The bench, coverage and mutant figures are of the current RTL (commit a4e15fa) a
 * Setup in `func`: -1.005 ns on R32's layout (55 endpoints), from the union queue's count registers through its filter cells in the west band's inner end to its mask registers and clock-gate enables, on `sg13g2_buf_1` fanout buffers whose routed loads came out 1.07 to 1.36 times their global-route estimate. On the current floorplan the comparator's stored labels into the union queue's `held_mask` read -2.689 ns at global route (X22) and -4.891 ns at sign-off before the ECO (R41r). What is left is an RTL change that brings the comparator's labels and the queue's count nearer their loads, or more area than the frozen outline gives (`signoff/pending`).
 * Slew and capacitance: 6 slew and 1 capacitance pins at slow on R32's layout, on `wire13533`, a long-wire buffer of global-route repair on a net routed 2.06 mm, which each ECO round's own repair changes and the long-net split therefore leaves, and on seam bank 1's `A_DIN[50]` and `A_DIN[46]`, whose split buffer stands beside the driver.
 * Density: nine regions over 65% on R32's final layout, up to 82.3% at the west band's inner end; its 687,275 um2 of cells fill 66.9% of the core less macros, so no placement holds every region under 65% at this cell area. On R41r's final layout of the current RTL (716,425 um2 of cells) the centre column reads 82.3%, the west band's inner end 82.5% and the resolver's fence 78.3%.
-* sky130 gate simulation (`tool:` row in `signoff/pending`): signoff's gatesim check runs the sky130 synthesized netlist through the bench and passes those 12 items, then stops on its final-netlist item, which asks for a routed database (`files.odb`) that a synthesized reference does not have. No own check stands in, since there is no routed sky130 netlist to simulate. Eighteen tries with signoff 1.6d, the last on c7ec0e3's netlist with gatesim alone, gave the same.
+* sky130 gate simulation (`tool:` row in `signoff/pending`): signoff's gatesim check runs the sky130 synthesized netlist through the bench and passes those 12 items, then stops on its final-netlist item, which asks for a routed database (`files.odb`) that a synthesized reference does not have. No own check stands in, since there is no routed sky130 netlist to simulate. Nineteen tries with signoff 1.6d, the last on c7229d0's netlist with gatesim alone, gave the same.
 * Union service on a bridging seam: 4.500 cycles a union against 4.0, since every second union there links two newer roots after a hop, which takes five cycles in the merger.
 
 The runs and what each decided are in `runs/runs.rst` and the run records beside it.
