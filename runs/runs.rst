@@ -856,3 +856,43 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - 12,680 markers after pass 0, 168 when its 12 passes ended; marker round 1 at 321 after its pass 10
      - not recorded
      - r43
+   * - R44
+     - c7229d0 (resolver's fence at 71%), ``make signoff`` in a clean clone with an empty ``build/``, 21:33
+     - ECO round 1 and its retry; stopped after round 1 for its sign-off (R44s)
+     - -3.494 at the first global route, -0.610 at the second, -6.548 on global-route parasitics after the third; -9.791 func on the route stage's extraction; -4.091 on ECO round 1's estimates
+     - -88.3 global route
+     - -0.098 ns fast (route stage's extraction)
+     - 0, 0, 26, 46, 105 (routes in turn)
+     - detailed route 0 after 21 passes (1 h 31 min); route stage 0, 1 antenna net; ECO round 1: 9 markers after its 12 passes and a marker round, given up and run again with them as hot spots
+     - not recorded
+     - r44
+   * - R44r
+     - c7229d0, ``make signoff ECO_ROUNDS=0`` in a copy of R44's clone: the sign-off of R44's route-stage layout
+     - sign-off; SIGNOFF FAIL (23 passed; antenna, slack, clocks failed; electrical, goals open on listed items); own scripts 8 of 11
+     - -9.791 func (sign-off); shift passes
+     - -179.8 endpoint TNS, func (sign-off)
+     - -0.098 ns fast (sign-off)
+     - 105 (R44)
+     - router check, kit deck and LVS pass; 1 antenna net (277.08 against 200)
+     - not recorded
+     - r44
+   * - X25, X25b
+     - R44's tree database with the die margins (X25) or the south and east margins (X25b) given no global-route capacity (trial file)
+     - first global route; stopped
+     - -6.676 (X25), -4.081 (X25b) at the first global route
+     - -2,365.1 (X25), -1,017.5 (X25b)
+     - not run
+     - 14,670 (X25), 855 (X25b)
+     - not run
+     - not recorded
+     - r44
+   * - X25c
+     - R44's tree database with 5% critical nets in every global route (trial file)
+     - detailed route, at the record's writing
+     - -3.282 at the first global route, -0.832 at the second, -2.557 on global-route parasitics after the third
+     - -12.1 global route
+     - not recorded
+     - 0, 3, 28, 52, 97
+     - 31,858 markers after pass 0
+     - not recorded
+     - r44
