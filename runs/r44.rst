@@ -123,4 +123,55 @@ Three trials ran the global-route stage again on a copy of R44's tree database (
      - -3.282 ns, -567 ns
      - antenna stage: -2.557 ns and -12.05 ns on global-route parasitics (R44: -6.548 ns and -88.34 ns); guides 200, 500 and 1,000 um beyond their pins' box on 250, 66 and 3 nets (R44: 292, 94 and 10)
 
-R44's first route reads -3.494 ns and -539.2 ns. With 5% of the nets critical, the global router gives more of the union queue's and the comparator's nets preference in its congestion passes, so the last route leaves them where the route before had them. X25c's worst path at the antenna stage is ``u_compare.stored_labels[87]`` to ``u_union_queue.held_mask[23]`` (-2.557 ns), then -1.408 ns; its densities are within 0.8 points of R44's. X25c's detailed route and route stage were started at 00:58 in its folder.
+R44's first route reads -3.494 ns and -539.2 ns. With 5% of the nets critical, the global router gives more of the union queue's and the comparator's nets preference in its congestion passes, so the last route leaves them where the route before had them. X25c's worst path at the antenna stage is ``u_compare.stored_labels[87]`` to ``u_union_queue.held_mask[23]`` (-2.557 ns), then -1.408 ns; its densities are within 0.8 points of R44's. X25c's detailed route and route stage were started at 00:58 in its folder, at a lower priority than R44's ECO. Its detailed route counted 31,858, 17,915, 16,727, 2,813, 1,408, 1,065, 688, 512, 250, 209 and 95 markers after passes 0 to 10, then 57 down to 29 on guide tiles, and 13 after pass 20, its last (02:25, 1 h 27 min); R44's ended at 0. Its route stage, whose marker rounds take those 13, had not ended when this record was written. The change is not in the flow: it is judged here at the global route and the detailed route only.
+
+ECO round 1
+-----------
+
+The round started at 23:45 from the route stage's database. Its extraction read setup -9.791 ns, hold -0.098 ns, 149 slew, 43 capacitance and 16 fanout pins at slow. Before the sizer it made these fixes:
+
+- Twelve tree nets routed 2.3 to 5.1 times their half perimeter (``clkbuf_leaf_193_clk_core`` 1,720 um over 762 um), whose drivers became ``sg13g2_buf_16``.
+- Seam bank 1's clock leads read 0.869 to 0.926 ns, so three delay cells went onto its macro clock branch; the other three pairs read 0.318 to 0.510 ns and were left.
+- The port register ``u_input.port_beat[56]``, 0.474 ns over the registers' mean arrival, found no tree net within 150 um to move to, so the port skew was left.
+- Two diodes for the route stage's antenna violations.
+- Clock drivers over 140 ps at typical: nine clock gates split in two, ``clkbuf_leaf_193_clk_core`` (an ``sg13g2_buf_16`` at 452.4 ps) split by its twin, and two leaf buffers sized up.
+
+The detailed route's end left no marker, so the round had no hot spot. The sizer reached -5.915 ns on its estimates, and the long-net split of 37 nets -4.091 ns, with 50 slew and 31 capacitance pins estimated. 549 new or resized cells were legalized and 1,098 nets routed again. The router's markers after each pass: 14,104, 3,159, 2,525, 912, 617, 505, 423, 351, 256, 127, 114 and 35 after passes 0 to 11 (2 to 10 minutes a pass), and 9 after pass 12, its last. A marker round routed the two nets that hold them again (``_16923_`` and ``net9783``): 39 after its first pass, then 16, 16, 11 and 9, where it stayed until the router stopped after 22 passes. All nine are one Metal2 short and its spacing markers between those two nets at (833.2, 598.7) um, in the west band's inner end beside the seam fence. The repaired database extracted at setup -2.393 ns, hold +0.002 ns, 16 slew, 7 capacitance and 1 fanout pin at slow, but a layout with markers is not passed on, so it was kept as ``7_eco_markers.odb`` and the round was run again with the nine markers as hot spots (126 nets held) from 01:08. In that attempt the sizer's changes on 26 of those nets were undone (32 cells sized back), which left the same estimates (-4.091 ns after the split); 517 cells were legalized and 1,053 nets routed again. Its router counted 13,104, 2,780, 2,194, 628, 323, 228, 97, 93 and 93 markers after passes 0 to 8, and 0 after pass 9, a pass on stubborn tiles of 22 minutes. Three antenna rounds followed (2, 1 and 1 diodes, each routed to 0 markers), and the attempt ended at 02:18 with the round ``repaired``: its extraction read setup -2.384 ns, hold -0.001 ns, 16 slew, 7 capacitance and 2 fanout pins at slow, one antenna violation by the router's own check, and 9 clock drivers over 140 ps at typical.
+
+R44's ``make`` was stopped once round 1 had ended, so that round 1's layout could be signed off before the record was due. The stop came while the round's last check (the clock drivers on the repaired wires) still ran, after the round had written ``7_eco.odb``, and ``make`` deleted that file as the target of an interrupted recipe. The round writes ``7_eco_repaired.odb`` before its extraction and then only places fill, connects the supplies, checks the placement, counts antenna violations and reports the port buffers before it writes ``7_eco.odb``. Those steps, taken from ``flow/eco.tcl``, were run once more on ``7_eco_repaired.odb`` in a script outside the repository, which wrote ``7_eco.odb`` again (02:19; 1 antenna violation and the same 97 ports without a buffer as the round's own log).
+
+Sign-off after ECO round 1 (R44s)
+---------------------------------
+
+A copy of R44's clone, with ``7_eco.odb`` written again as above, ran ``make signoff ECO_ROUNDS=1`` from 02:19 to 02:44: the views from round 1's layout, the sign-off command on both configurations and the project's own scripts. ECO round 2 did not run. ``signoff run signoff/hosta_sst.toml`` gave SIGNOFF FAIL: 23 checks passed; antenna and clocks failed; slack, electrical and goals were open on listed items. From its report:
+
+.. code-block:: text
+
+   check        R44s (ECO round 1)                                   R44r (route stage)      R32 (release 1.1)
+   setup func   -2.384 ns at slow, 28 of 11,118 endpoints, 18.69 ns  -9.791 ns, 151          -1.005 ns, 55
+                in all, u_compare.stored_labels[11] to
+                u_union_queue.held_mask[3]
+   setup shift  +0.341 ns                                            passes                  +0.931 ns
+   hold         +0.034 ns at fast                                    -0.098 ns               +0.021 ns
+   slew         20 pins at slow (u_union_queue.g14384/B 5.684 ns),   149, 28, 12             6, 2, 2
+                9 at typical, 2 at fast (seam bank 0 high's A_DIN[55])
+   capacitance  8 pins at slow (u_seam_buffer.g824/Y 568.6 fF), 5, 3 43, 33, 27              1, 1, 1
+   clock slew   175.74 ps at typical, 3 pins                          151.07 ps, 6 pins       139.64 ps
+                (u_union_queue.routed_slots[11])
+   port skew    0.609 ns at slow (u_input.port_beat[56])              0.670 ns                0.406 ns
+   antenna      1 net: net11094 at seam bank 0 high's A_DIN[56],      1 net                   clean
+                Metal4 278.80 against 200
+   routing, DRC deck, LVS, equivalence, gate simulation, IR, power: pass
+   power        31.18 mW; 33,716 cells by signoff's count            30.91 mW                29.95 mW
+
+Setup in ``func`` is the only slack item that misses, and it is listed, so the slack check is open; it is 1.379 ns worse than R32's listed figure. The worst path still runs through ``u_union_queue.g14383``'s net, which round 1 did not route again. The sky130 configuration gave SIGNOFF PARTIAL, open only on its listed gatesim row. The project's own scripts passed 8 of 11: the scan shift through every chain, the four-state run, the timing views against the block and the three bad inputs passed; the sign-off command on IHP, the clock check and the floorplan check failed. The clock check failed on insertion (2.766 ns at ``u_seam_buffer.capture0[19]_reg``, against 2.7 ns) and on three macro clock leads: seam bank 0 at 0.614 and 0.615 ns, and seam bank 1's low macro at 0.272 ns, against 0.3 to 0.6 ns; the three delay cells that round 1 put on bank 1's branch moved its high macro to 0.343 ns and its low one below the window. The floorplan check failed on eight densities against R32's figures: resolve fence 76.7%, merge fence 66.2%, bank 1 fence 65.6%, seam fence 76.6%, centre column 82.0%, west band inner end 83.2%, east band inner end 75.6% and north-west channel 65.6%; the input fence (73.4%) is within R32's 73.5%. ``runs/signoff.csv`` is this run's ``--record`` output, written by the sign-off command.
+
+.. figure:: r44s-routed.png
+
+   R44's layout after ECO round 1 (the views' own picture of R44s).
+
+Not in this record
+------------------
+
+- ECO round 2 on R44's layout, and a sign-off after it. R44's folder holds ``7_eco.odb`` for it.
+- X25c's route stage, ECO and sign-off.

@@ -858,12 +858,12 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - r43
    * - R44
      - c7229d0 (resolver's fence at 71%), ``make signoff`` in a clean clone with an empty ``build/``, 21:33
-     - ECO round 1 and its retry; stopped after round 1 for its sign-off (R44s)
+     - ECO round 1, given up on 9 markers and run again clean; stopped after round 1 for its sign-off (R44s)
      - -3.494 at the first global route, -0.610 at the second, -6.548 on global-route parasitics after the third; -9.791 func on the route stage's extraction; -4.091 on ECO round 1's estimates
      - -88.3 global route
      - -0.098 ns fast (route stage's extraction)
      - 0, 0, 26, 46, 105 (routes in turn)
-     - detailed route 0 after 21 passes (1 h 31 min); route stage 0, 1 antenna net; ECO round 1: 9 markers after its 12 passes and a marker round, given up and run again with them as hot spots
+     - detailed route 0 after 21 passes (1 h 31 min); route stage 0, 1 antenna net; ECO round 1: 9 markers after its bounded router and a marker round, given up and run again with them as hot spots, 0 after pass 9
      - not recorded
      - r44
    * - R44r
@@ -874,6 +874,16 @@ Each row is one flow run of the full design on IHP SG13G2, func mode, slow corne
      - -0.098 ns fast (sign-off)
      - 105 (R44)
      - router check, kit deck and LVS pass; 1 antenna net (277.08 against 200)
+     - not recorded
+     - r44
+   * - R44s
+     - c7229d0, ``make signoff ECO_ROUNDS=1`` in a copy of R44's clone (02:19 to 02:44): the sign-off of R44's layout after ECO round 1
+     - sign-off; SIGNOFF FAIL (23 passed; antenna, clocks failed; slack, electrical, goals open on listed items); own scripts 8 of 11
+     - -2.384 func, +0.341 shift (sign-off)
+     - -18.69 endpoint TNS, func (sign-off)
+     - +0.034 ns fast (sign-off)
+     - 105 (R44)
+     - router check, kit deck and LVS pass; 1 antenna net (278.80 against 200)
      - not recorded
      - r44
    * - X25, X25b
