@@ -4,7 +4,7 @@ Hosta-SST is the swath-seam stitcher of a wafer inspection ASIC. The detector im
 
 ![Routed layout of run R32 after its two ECO rounds](runs/r32-routed.png)
 
-**Status: not signed off. The current RTL's layout after ECO round 1 (R44s) fails sign-off.** The RTL changed after release 1.1 (R32, `runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it, and since 8ad65ae it also times every register access against the latest acknowledge that the interface note gives. The last layout that finished its ECO and sign-off is R32's, release 1.1 at f61e87d, and it holds the four faults that these changes mend: a register write that `rst_core_n` cuts is acknowledged and lost, a swath narrower than the one before loses a cycle, a swath with fewer than three records stalls after its header, and a header after a last swath can be taken before that swath's resolve has ended. The layout figures below are R32's, with R44s's beside them where the current RTL's layout was measured. The current RTL was laid out again from an empty `build/` as R44 at c7229d0 (`runs/r44.rst`), with the resolver's fence packed to 71%, so that the floorplan check holds R32's figures at global placement. Its detailed route ended clean in 1 h 31 min and its route stage with one antenna net. The sign-off of that layout before the ECO (R44r) gave SIGNOFF FAIL: setup in `func` -9.791 ns (151 endpoints), on nets that the global route's last pass sent up to 2 mm round the die margins, hold -0.098 ns at fast, 149 slew and 43 capacitance pins at slow, clock slew 151 ps at typical, port skew 0.670 ns and one antenna net failed or stayed open; setup in `shift`, routing, the kit's DRC deck, LVS, equivalence, gate simulation, IR drop and power passed. The project's clock check failed on insertion and on the clock leads of four macro pairs, and the floorplan check on five densities against R32's figures. ECO round 1 on it left 9 router markers at one spot, was run again with them as hot spots and routed clean (its database was written again from the round's own repaired database after stopping R44's `make` deleted it, as `runs/r44.rst` describes), and the sign-off of that layout (R44s, `make signoff ECO_ROUNDS=1`, without round 2) gave SIGNOFF FAIL: one antenna net (Metal4 ratio 278.80 against 200), clock slew 175.74 ps at typical (3 pins) and port skew 0.609 ns failed; setup in `func` -2.384 ns (28 endpoints, 1.379 ns worse than R32's listed figure), 20 slew and 8 capacitance pins at slow stayed open on listed items; hold at every corner, setup in `shift` (+0.341 ns), routing, the kit's DRC deck, LVS, equivalence, gate simulation, IR drop and power passed. The project's clock check failed on insertion (2.766 ns) and on three macro clock leads, and the floorplan check on eight densities against R32's figures. These are misses of the current RTL's layout, and the figures in `runs/r44.rst` stand for it. A trial with 5% of the nets critical in the global route (X25c) read -2.557 ns on global-route parasitics after the stage's last route, against R44's -6.548 ns. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
+**Status: not signed off. The current RTL's layout after ECO round 1 (R44s) fails sign-off.** The RTL changed after release 1.1 (R32, `runs/r32.rst`, commit f61e87d): the register port now performs an access that a core reset cuts after the release, a beat that makes a resolve due holds the next header in that cycle, and the seam buffer preloads the first words of each bottom band and holds six words, so that narrow and record-less swaths lose no cycle (see the table below). The bench passes on it, and since 8ad65ae it also times every register access against the latest acknowledge that the interface note gives. The last layout whose sign-off failed only on listed items is R32's, release 1.1 at f61e87d, and it holds the four faults that these changes mend: a register write that `rst_core_n` cuts is acknowledged and lost, a swath narrower than the one before loses a cycle, a swath with fewer than three records stalls after its header, and a header after a last swath can be taken before that swath's resolve has ended. The layout figures below are R32's, with R44s's beside them where the current RTL's layout was measured. The current RTL was laid out again from an empty `build/` as R44 at c7229d0 (`runs/r44.rst`), with the resolver's fence packed to 71%, so that the floorplan check holds R32's figures at global placement. Its detailed route ended clean in 1 h 31 min and its route stage with one antenna net. The sign-off of that layout before the ECO (R44r) gave SIGNOFF FAIL: setup in `func` -9.791 ns (151 endpoints), on nets that the global route's last pass sent up to 2 mm round the die margins, hold -0.098 ns at fast, 149 slew and 43 capacitance pins at slow, clock slew 151 ps at typical, port skew 0.670 ns and one antenna net failed or stayed open; setup in `shift`, routing, the kit's DRC deck, LVS, equivalence, gate simulation, IR drop and power passed. The project's clock check failed on insertion and on the clock leads of four macro pairs, and the floorplan check on five densities against R32's figures. ECO round 1 on it left 9 router markers at one spot, was run again with them as hot spots and routed clean (its database was written again from the round's own repaired database after stopping R44's `make` deleted it, as `runs/r44.rst` describes), and the sign-off of that layout (R44s, `make signoff ECO_ROUNDS=1`, without round 2) gave SIGNOFF FAIL: one antenna net (Metal4 ratio 278.80 against 200), clock slew 175.74 ps at typical (3 pins) and port skew 0.609 ns failed; setup in `func` -2.384 ns (28 endpoints, 1.379 ns worse than R32's listed figure), 20 slew and 8 capacitance pins at slow stayed open on listed items; hold at every corner, setup in `shift` (+0.341 ns), routing, the kit's DRC deck, LVS, equivalence, gate simulation, IR drop and power passed. The project's clock check failed on insertion (2.766 ns) and on three macro clock leads, and the floorplan check on eight densities against R32's figures. These are misses of the current RTL's layout, and the figures in `runs/r44.rst` stand for it. A trial with 5% of the nets critical in the global route (X25c) read -2.557 ns on global-route parasitics after the stage's last route, against R44's -6.548 ns. R32 gave SIGNOFF OPEN: it failed only on listed items, setup in `func` (-1.005 ns, 55 endpoints) and slew and capacitance (6 and 1 pins at slow, 2 and 1 at typical and at fast); hold at every corner, setup in `shift`, the clock checks (port skew included), routing, antennas, the kit's DRC deck, LVS, IR drop, power, gate simulation and equivalence passed, and so did the project's own scripts. Every miss stands in `signoff/pending` with its figure. The union service misses its target on a bridging seam (4.500 cycles a union), which is listed there as well.
 
 ## RTL freeze and outline
 
