@@ -123,7 +123,7 @@ Three trials ran the global-route stage again on a copy of R44's tree database (
      - -3.282 ns, -567 ns
      - antenna stage: -2.557 ns and -12.05 ns on global-route parasitics (R44: -6.548 ns and -88.34 ns); guides 200, 500 and 1,000 um beyond their pins' box on 250, 66 and 3 nets (R44: 292, 94 and 10)
 
-R44's first route reads -3.494 ns and -539.2 ns. With 5% of the nets critical, the global router gives more of the union queue's and the comparator's nets preference in its congestion passes, so the last route leaves them where the route before had them. X25c's worst path at the antenna stage is ``u_compare.stored_labels[87]`` to ``u_union_queue.held_mask[23]`` (-2.557 ns), then -1.408 ns; its densities are within 0.8 points of R44's. X25c's detailed route and route stage were started at 00:58 in its folder, at a lower priority than R44's ECO. Its detailed route counted 31,858, 17,915, 16,727, 2,813, 1,408, 1,065, 688, 512, 250, 209 and 95 markers after passes 0 to 10, then 57 down to 29 on guide tiles, and 13 after pass 20, its last (02:25, 1 h 27 min); R44's ended at 0. Its route stage, whose marker rounds take those 13, had not ended when this record was written. The change is not in the flow: it is judged here at the global route and the detailed route only.
+R44's first route reads -3.494 ns and -539.2 ns. With 5% of the nets critical, the global router gives more of the union queue's and the comparator's nets preference in its congestion passes, so the last route leaves them where the route before had them. X25c's worst path at the antenna stage is ``u_compare.stored_labels[87]`` to ``u_union_queue.held_mask[23]`` (-2.557 ns), then -1.408 ns; its densities are within 0.8 points of R44's. X25c's detailed route and route stage were started at 00:58 in its folder, at a lower priority than R44's ECO. Its detailed route counted 31,858, 17,915, 16,727, 2,813, 1,408, 1,065, 688, 512, 250, 209 and 95 markers after passes 0 to 10, then 57 down to 29 on guide tiles, and 13 after pass 20, its last (02:25, 1 h 27 min); R44's ended at 0. Its route stage, whose marker rounds took those 13 (a first round routed 6 nets again), was stopped at 02:54 before it ended; ``7_1_droute.odb`` stands in X25c's folder. The change is not in the flow: it is judged here at the global route and the detailed route only.
 
 ECO round 1
 -----------
@@ -174,4 +174,4 @@ Not in this record
 ------------------
 
 - ECO round 2 on R44's layout, and a sign-off after it. R44's folder holds ``7_eco.odb`` for it.
-- X25c's route stage, ECO and sign-off.
+- X25c's route stage (stopped), ECO and sign-off.
